@@ -426,3 +426,13 @@ The RTL was frozen at commit b4fc09f, after the testbench, the reset
 simulation of the netlist and the first layouts of both levels. A later
 change needs a reason from a report, a review or a failing test, and
 is listed in the runs records.
+
+Changes after the freeze:
+
+- STATUS bits 0 (window) and 3 (switching) are registered in
+  ``lsw_power_ctl`` from the next-state decode, so that each of their
+  ``ring_clk`` synchronizers takes one flop of ``clk``. Reason: the
+  top's first sign-off found both bits decoded from the state register
+  straight into the synchronizers, a crossing that can glitch. The
+  registered bits equal the former decodes in every cycle, so the
+  ring's STATUS reads are unchanged.

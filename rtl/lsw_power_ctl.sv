@@ -223,6 +223,8 @@ module lsw_power_ctl (
 
   logic clamp_q;
   logic rail_lost_q;
+  logic window_q;
+  logic busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,11 +233,18 @@ module lsw_power_ctl (
       bank_rst_n        <= 1'b0;
       win_off_ok        <= 1'b1;
       rail_lost_q       <= 1'b0;
+      window_q          <= 1'b0;
+      busy_q            <= 1'b0;
     end else begin
       clamp_q           <= !((state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW));
       bank_clock_enable <= (state_next == BANK_RESET) || (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE);
       bank_rst_n        <= (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE) || (state_next == STOP_CLOCK);
       win_off_ok        <= (state_next == OFF);
+      // STATUS copies of line_accept and of 'switching', registered so
+      // that the ring_clk synchronizers see one flop each, not a decode of
+      // the state register (their values follow state_q in every cycle).
+      window_q          <= (state_next == WINDOW) || (state_next == DRAIN_WINDOW);
+      busy_q            <= (state_next != OFF) && (state_next != WINDOW);
       if (loss) begin
         rail_lost_q <= 1'b1;
       end
@@ -262,9 +271,9 @@ module lsw_power_ctl (
     endcase
   end
 
-  assign status[0] = line_accept;
+  assign status[0] = window_q;
   assign status[1] = win_off_ok;
   assign status[2] = rail_lost_q;
-  assign status[3] = (state_q != OFF) && (state_q != WINDOW);
+  assign status[3] = busy_q;
 
 endmodule
