@@ -161,9 +161,10 @@ $(TOP_CONGESTION_MAP): $(TOP_LAYOUT)/6_global_route.odb flow/common/congestion_m
 bank-gds: $(BANK_FINAL)/lsw_bank.gds
 top-gds: $(TOP_FINAL)/lsw_top.gds
 
-# $(call merge_gds,DEF,LEFS,GDS FILES)
+# $(call merge_gds,DEF,LEFS,LIBRARY GDS FILES,BLOCK GDS FILES)
 merge_gds = $(call stamped,echo "gds $(basename $(@F))" && \
   { klayout -zz -r flow/common/merge_gds.py -rd def_file=$(1) -rd lefs="$(2)" -rd cells="$(3)" \
+    -rd blocks="$(4)" \
     -rd allow_empty='fakeregfile_.*' -rd out=$@ > $(@D)/logs/$(@F).log 2>&1 \
     || { tail -n 20 $(@D)/logs/$(@F).log; rm -f $@; exit 1; }; })
 
@@ -178,7 +179,7 @@ $(TOP_FINAL)/lsw_top.gds.stamp: $(TOP_FINAL)/lsw_top.odb $(BANK_FINAL)/lsw_bank.
 	$(call content_stamp,)
 
 $(TOP_FINAL)/lsw_top.gds: $(TOP_FINAL)/lsw_top.gds.stamp
-	$(call merge_gds,$(TOP_FINAL)/lsw_top.def,$(KIT_LEF) $(BANK_VIEWS)/lsw_bank.lef,$(KIT_GDS) $(BANK_FINAL)/lsw_bank.gds)
+	$(call merge_gds,$(TOP_FINAL)/lsw_top.def,$(KIT_LEF) $(BANK_VIEWS)/lsw_bank.lef,$(KIT_GDS),$(BANK_FINAL)/lsw_bank.gds)
 
 # ============================================================================
 # Pictures

@@ -2,9 +2,10 @@
 # merge_gds.py : GDS of a routed level from its DEF and cell layouts
 # =============================================================================
 
-# Run by klayout -zz -r with -rd def_file, lefs, cells, allow_empty and out. The
-# DEF's wiring and the cell layouts are read into one layout, where cells of
-# the same name merge.
+# Run by klayout -zz -r with -rd def_file, lefs, cells, blocks, allow_empty
+# and out. The DEF's wiring and the library's cell layouts are read into one
+# layout, where cells of the same name merge; the hardened blocks' GDS files
+# (blocks) follow as described below.
 
 import os
 import re
@@ -70,6 +71,38 @@ die = pya.DBox(*(float(value) / units for value in
 for gds in cells.split():
     layout.read(gds)
     print(f"cells: {gds}")
+
+# A hardened block's GDS holds its own copies of the library cells and vias.
+# Read like the library, each copy would add its shapes to the cell of the
+# same name a second time, and the block would differ from its own GDS. So
+# the block's cell is emptied and marked a placeholder, the library cells
+# that this level does not use are dropped, and the block's GDS is read
+# with existing cells kept: the placeholder fills, the cells that only the
+# block uses come from its GDS, and shared cells stay as drawn once.
+block_files = blocks.split() if "blocks" in globals() and blocks else []
+for gds in block_files:
+    probe = pya.Layout()
+    probe.read(gds)
+    block_names = [cell.name for cell in probe.top_cells()]
+    for name in block_names:
+        cell = layout.cell(name)
+        if cell is None:
+            print(f"error: the level places no cell {name} of {gds}")
+            sys.exit(1)
+        cell.clear()
+        cell.ghost_cell = True
+    used = set(layout.cell(top_name).called_cells()) | {layout.cell(top_name).cell_index()}
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() not in used:
+            layout.delete_cell(cell.cell_index())
+    keep = pya.LoadLayoutOptions()
+    keep.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(gds, keep)
+    for name in block_names:
+        if layout.cell(name).is_ghost_cell() or layout.cell(name).is_empty():
+            print(f"error: block cell {name} stayed empty after reading {gds}")
+            sys.exit(1)
+    print(f"block: {gds} ({' '.join(block_names)})")
 
 # -----------------------------------------------------------------------------
 # Checks and output
