@@ -160,13 +160,15 @@ budget input  $ring $ring_budget [get_ports {scan_in[23]}]
 budget output $ring $ring_budget [get_ports {scan_out[23]}]
 
 # The flow times func and shift in one pass, with scan_en and scan_mode
-# free. The scan ports switch only in shift, so there their paths get the
-# shift period for setup, counted in clk cycles, and hold stays at the launch edge.
+# free. Those two are constant in the functional modes, where sign-off
+# holds them by case analysis, so in the flow their paths get the shift
+# period for setup, counted in clk cycles, and hold stays at the launch
+# edge. The chain ends get no such allowance: a chain's last register
+# switches in the functional modes too, and sign-off times its scan_out
+# port there against the 100 ps budget above.
 if {$flow} {
-  set_multicycle_path -setup -start 10 -from [get_ports {scan_en scan_mode scan_in*}]
-  set_multicycle_path -hold  -start 9  -from [get_ports {scan_en scan_mode scan_in*}]
-  set_multicycle_path -setup -end 10   -to   [get_ports scan_out*]
-  set_multicycle_path -hold  -end 9    -to   [get_ports scan_out*]
+  set_multicycle_path -setup -start 10 -from [get_ports {scan_en scan_mode}]
+  set_multicycle_path -hold  -start 9  -from [get_ports {scan_en scan_mode}]
 }
 
 # ============================================================================

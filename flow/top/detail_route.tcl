@@ -10,13 +10,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# Wires may leave the tracks. On the tracks alone, 105 markers stayed at
-# the pins of u_quad_lo, and the route stopped gaining at 114.
-set route_time_limit 600
+# The top's detailed route is most of its run: it takes eight threads,
+# pinned, so that it repeats exactly.
+set_thread_count 8
 detailed_route -output_drc $report_dir/7_detail_route.drc.rpt \
   -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-  -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1 \
-  -spread_off_track -droute_time_limit $route_time_limit
+  -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 
 report_area 7_detail_route
 save_stage 7_detail_route

@@ -10,14 +10,11 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set route_time_limit 600
-
 proc route_again {report} {
-  global report_dir routing_layers route_time_limit
+  global report_dir routing_layers
   detailed_route -output_drc $report_dir/$report.drc.rpt \
     -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-    -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1 \
-    -spread_off_track -droute_time_limit $route_time_limit
+    -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 }
 
 # A second router call on the routed top restarts its first passes, and

@@ -102,12 +102,18 @@ set centre_x1 $east_x
 # Spine memories
 # -----------------------------------------------------------------------------
 
-# The quad store and payload memories stand upright in the middle of the
-# spine, with their pins to the east, so that the bank pins
-# on both sides of the spine keep every layer free. East-west traffic peaks
-# at the centre channel, so each memory stands in a slot of one memory
-# length, one such length away from the channel, the first half in name
-# order to the west.
+# The quad store and payload memories stand upright in the spine, with
+# their pins to the east, so that the bank pins on both sides of the spine
+# keep every layer free.
+#
+# A memory blocks M1 to M4 over its whole height, so it must stand where
+# few wires cross the spine from north to south. The banks' texel, issue
+# and insert pins send their wires across the spine to the gather, the
+# crossbar and the ingress; the line pins take the broadcast, which runs
+# east-west along the spine's edges and turns into them. The memories
+# therefore stand under the line pins of the banks beside them. With the
+# first quad store half under the east banks' texel pins, global routing
+# overflowed over the whole height of the spine there.
 #
 # The memories' M4 pins can be reached only by M4 wires in line with them,
 # as inside the bank. Turned on their side (R270), the pins were reachable
@@ -129,20 +135,43 @@ set sram_y      [expr {($spine_y0 + $spine_y1 - $sram_long) / 2.0}]
 set sram_y      [snap_down [expr {$sram_y + $pin_centre - $m4_origin}] $m4_pitch]
 set sram_y      [expr {$sram_y - $pin_centre + $m4_origin}]
 
-# Mirrored, so that the pins face east. Facing west, as R0, the quad store
-# halves left 800 router markers at their pins, where the router came down
-# onto each pin from M5 and its M4 patch met the rails.
-set west_count  [expr {[llength $srams] / 2}]
-set slot_x      [snap_down [expr {$centre_x0 - $sram_long - $west_count * ($sram_long + $sram_gap)}] $bank_grid]
-foreach inst $srams {
-  if {[lsearch $srams $inst] == $west_count} {
-    set slot_x [snap_up [expr {$centre_x1 + $sram_long}] $bank_grid]
+# The span of the bank's line pins, from the bank's origin
+set line_x0 1e9
+set line_x1 -1e9
+foreach mterm [$bank_master_db getMTerms] {
+  if {![string match line_* [$mterm getName]]} {
+    continue
   }
-  set sram_x [snap_down [expr {$slot_x + ($sram_long - $sram_short) / 2.0}] $bank_grid]
+  set box [$mterm getBBox]
+  set line_x0 [expr {min($line_x0, [microns [$box xMin]])}]
+  set line_x1 [expr {max($line_x1, [microns [$box xMax]])}]
+}
+puts [format "bank line pins from %.2f to %.2f um of the bank's width" $line_x0 $line_x1]
+
+# The memories split between the two sides in name order, the first half to
+# the west, and stand under the line pins of their side at the fractions of
+# that span that sram_slots gives, with their pins and keep-out to the east.
+# Mirrored (MY), so that the pins face east. Facing west, as R0, the quad
+# store halves left 800 router markers at their pins, where the router came
+# down onto each pin from M5 and its M4 patch met the rails.
+if {[llength $sram_slots] != [llength $srams]} {
+  error "sram_slots gives [llength $sram_slots] places for [llength $srams] memories"
+}
+set west_count [expr {[llength $srams] / 2}]
+set strap_x0    [expr {$core_margin + [dict get $m5_strap offset]}]
+set strap_pitch [dict get $m5_strap pitch]
+foreach inst $srams fraction $sram_slots {
+  set bank_x [expr {[lsearch $srams $inst] < $west_count ? $west_x : $east_x}]
+  set centre [expr {$bank_x + $line_x0 + $fraction * ($line_x1 - $line_x0)}]
+  # The pin edge stands midway between two of the core's M5 strap pairs.
+  # A pair over the pins takes their M5 access, and the one first placed
+  # so left a column of global-route overflow from bank to bank there.
+  set pin_edge [expr {$centre + ($sram_short - $sram_pin_keepout) / 2.0}]
+  set pin_edge [expr {$strap_x0 + (floor(($pin_edge - $strap_x0) / $strap_pitch) + 0.5) * $strap_pitch}]
+  set sram_x   [snap_down [expr {$pin_edge - $sram_short}] $bank_grid]
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  puts [format "  %-20s MY at %8.3f %8.3f" [$inst getName] $sram_x $sram_y]
-  set slot_x [snap_up [expr {$slot_x + $sram_long + $sram_gap}] $bank_grid]
+  puts [format "  %-20s MY at %8.3f %8.3f, pins at %.3f" [$inst getName] $sram_x $sram_y [expr {$sram_x + $sram_short}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -235,6 +264,48 @@ foreach {name pattern width} $east_guides {
   }
   puts [format "guide %-12s %5d cells in %s um" $name $members [lmap value $box {format %.2f $value}]]
 }
+
+# The grant enables the clock gates of the request registers. A gate takes
+# its clock ahead of the registers behind it, so its enable has less of the
+# cycle than the registers' own inputs after the 650 ps outside budget: the
+# gates whose enable the grant reaches join the request guide.
+# The search follows the grant's logic forward to registers and gates.
+proc enabled_clock_gates {net depth} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[[$iterm getMTerm] getName] eq "ENA"} {
+        lappend found $inst
+      }
+    } elseif {![string match *DFF* $master] && ![string match SDF* $master] && ![$inst isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[enabled_clock_gates [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set request_group [$block findGroup request]
+set gates 0
+foreach inst [enabled_clock_gates [[$block findBTerm l1_req_gnt] getNet] 8] {
+  $request_group addInst $inst
+  incr gates
+}
+if {$gates == 0} {
+  error "no clock gate takes l1_req_gnt at its enable"
+}
+puts [format "guide %-12s %5d clock gates enabled by l1_req_gnt" request $gates]
 
 report_area 1_floorplan
 save_stage 1_floorplan

@@ -37,8 +37,13 @@ set core_margin        1.08
 set bank_grid          0.432
 set macro_halo         1.08
 
-set sram_gap           2.16
 set sram_pin_keepout   4.0
+# Place of each memory, in name order (payload, quad store halves), as a
+# fraction of the span of the line pins of the banks on its side. The payload
+# stands near the west end of its span, where its pins face the egress and
+# the logic around them stays short; a payload at the middle had its nets
+# wrap round it to the ingress and overflowed the column before its pins.
+set sram_slots         {0.2 0.333 0.667}
 
 # Request registers held beside the east pins, whose 650 ps outside budget
 # leaves them 320 ps
