@@ -151,7 +151,7 @@ signoff:
 signoff-bank: layout-bank
 	signoff run signoff/lsw_bank.toml
 
-signoff-top: signoff-bank layout-top
+signoff-top: layout-top
 	signoff run signoff/lsw_top.toml
 
 # ============================================================================
