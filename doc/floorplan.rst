@@ -260,15 +260,27 @@ u_bank3  MX          152.928, 2.160
 ======== =========== =============
 
 The three 128x64 register files (u_payload, u_quad_hi, u_quad_lo) stand
-upright in the middle of the spine, so that the pin edges of the banks
-on both sides keep every layer free. East-west traffic peaks at the
-centre channel, so each memory is centred in a slot one memory length
-(33.6) long, one such length away from the channel on either side,
-u_payload to the west and the two quad store halves to the east. All
+upright in the spine, so that the pin edges of the banks on both sides
+keep every layer free. A memory blocks M1 to M4 over 33.6 of the spine's
+66 um, so it stands where few wires cross the spine from north to south.
+The banks' texel, issue and insert pins send their wires across the
+spine to the gather, the crossbar and the ingress; the line pins take
+the broadcast, which runs east-west along the spine's edges and turns
+into them. The memories therefore stand under the line pins of the banks
+beside them: u_payload to the west at 0.2 of that span, and the quad
+store halves to the east at a third and two thirds of it (the flow's
+``sram_slots``). Each pin edge stands midway between two of the core's
+M5 strap pairs, which would otherwise take the pins' M5 access. All
 three are mirrored (MY), so that their pins face east, and their y puts
 the pin centres on the M4 tracks. Facing west, the two quad store halves
 left about 800 router markers at their pins, where the router came down
 onto the pins from M5 in place of reaching them in line.
+
+The first layout stood the memories in slots counted from the centre
+channel, which put u_quad_hi under the east banks' texel pins; global
+routing then overflowed over the whole height of the spine there. The
+runs record "Top: the spine memories moved off the texel pins'
+crossing" gives the three floorplans that led to the present one.
 
 The memories' M4 pins can be reached only by M4 wires in line with
 them. Turned on their side, the pins could be reached only by vias from
@@ -281,15 +293,17 @@ The table below gives their places.
 ========== =========== ================
 Instance   Orientation Origin
 ========== =========== ================
-u_payload  MY          85.536, 83.904
-u_quad_hi  MY          199.152, 83.904
-u_quad_lo  MY          235.008, 83.904
+u_payload  MY          84.672, 83.904
+u_quad_hi  MY          235.872, 83.904
+u_quad_lo  MY          257.472, 83.904
 ========== =========== ================
 
 A soft blockage 4.0 wide lies along each memory's pin edge. The request
 registers of the L1 port are held in a strip 8.0 wide beside their pins
 at the east edge, because their outside budget of 650 ps leaves them
-320 ps.
+320 ps. The clock gates whose enable l1_req_gnt reaches (11) join them:
+a gate takes its clock ahead of its registers, so its enable has less
+of the cycle than theirs.
 
 3.3 Pins
 --------
@@ -433,31 +447,30 @@ by 25 with the present values.
 The M5 and M6 straps of the spine at half the bank's density and the
 banks' pins on two layers (section 2.3) each took about a third of the
 markers off the first detailed route. The memories' pins and the banks'
-pin edges held the rest (sections 3.2 and 3.4). The detailed router may
-slide wires off the tracks, and each call stops after 600 s. On the
-tracks alone, 105 markers stayed at the pins of u_quad_lo, where the
-router came down onto the pins from M5, and the route stopped gaining
-at 114 markers. The table below gives the top with the upright memories.
+pin edges held the rest until the memories moved (section 3.2). The
+router keeps to the tracks with its standard options, on eight pinned
+threads. The table below gives the present top (commit 945408e).
 
 ============================== ============
 Item                           Value
 ============================== ============
-Cell area                      7,002 um2
-Global route overflow          2,362 tracks
-Worst setup, global route      -40.5 ps
-Worst hold, global route       +10.2 ps
-Router markers, first call     9
-Markers, second call, stopped  about 114
+Cell area, detailed route      7,159 um2
+Global route overflow          179 tracks
+Peak overflow of a gcell       5 tracks
+Worst setup, global route      +6.9 ps
+Worst hold, global route       +10.1 ps
+Router markers, first call     0 (50 s)
+Markers after the last stage   0
 ============================== ============
 
 The overflow of the global route is counted against the capacity left
-after the adjustments, and every edge still has free tracks. The upright
-memories block M2 to M4 over half the spine's height, and the vertical
-traffic between the banks crowds beside them (x near 206).
+after the adjustments, and every edge still has free tracks.
 
 The extraction refuses a layout with shorts. Where the route does not
 close, the last stage leaves the top's timing as the global route left
-it, and no SPEF of the top is written.
+it, and no SPEF of the top is written. On the present top it extracts,
+and its repair on extracted wires left setup at +2.0 ps and hold at
++11.1 ps by the flow's reckoning.
 
 3.7 Views
 ---------

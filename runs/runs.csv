@@ -29,3 +29,7 @@ top_route_off_track,03026fc,top,7_detail_route,-40.5,-262.9,10.2,2362,9,7002,flo
 top_eco_off_track,03026fc,top,8_eco,,,,2362,114,,second call restarted from 9 markers and was stopped at 114 after 600 s; last stage not run (top_memories)
 bank_signoff_pass,157b929,bank,signoff,82.4,0,19.5,0,0,3850,SIGNOFF PASS with --record; drc lvs ir pass (bank_signoff_pass)
 top_signoff_first,51119a9,top,signoff,-109.6,-158.1,9.0,,9,,SIGNOFF FAIL: crossings slack lvs routing drc (108 markers) fail; power and ir stop on a locked limit (top_signoff_first)
+top_gr_line_pins,d0a4c04,top,6_global_route,-7.9,-7.9,10.2,107,,,trial floorplan on d0a4c04: memories under the line pins at the span's thirds and middle; payload pins under an M5 strap pair (top_spine_slots)
+top_gr_off_straps,d0a4c04,top,6_global_route,-2.6,-2.6,10.1,305,,,trial floorplan on d0a4c04: pin edges midway between M5 straps; payload nets wrap round it (top_spine_slots)
+top_route_slots,945408e,top,7_detail_route,6.9,0,10.1,179,0,7159,sram_slots 0.2 1/3 2/3; on tracks; 0 markers after 50 s (top_spine_slots)
+top_eco_slots,945408e,top,8_eco,2.0,0,11.1,179,0,,repair on extracted wires and reroute; 0 markers (top_spine_slots)
