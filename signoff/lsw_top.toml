@@ -77,7 +77,7 @@ reason = "window power inputs from the board regulator, asynchronous to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_power_ctl.rail_lost_q", "u_power_ctl.win_off_ok", "u_ring.acknowledge_q", "u_ring.reload_pending_q", "u_ring.request_q"]
+from   = ["u_power_ctl.rail_lost_q", "u_power_ctl.win_off_ok", "u_power_ctl.window_q", "u_power_ctl.busy_q", "u_ring.acknowledge_q", "u_ring.reload_pending_q", "u_ring.request_q"]
 reason = "STATUS bits and the CTRL handshake toggles, each one register into a two-stage synchronizer"
 
 [[crossing]]
