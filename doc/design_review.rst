@@ -107,7 +107,7 @@ the test or run that covers each fix and its result.
        quad-store macros sit out of the bus band, and the 12 um limit
        applies to channels.
      - Global route of the top with its overflow and congestion map
-     - Spine of 66.4 um. The top routes with 9 router markers left (pending list)
+     - Spine of 66.4 um. With the memories under the banks' line pins the global route stands 179 tracks over the adjusted capacity (peak 5 in a gcell), and the detailed route ends with 0 markers (commit 945408e)
    * - M1
      - The rail was never removed, so win_pgood never rose again and the
        block stayed in bypass.
@@ -353,4 +353,4 @@ before the top RTL was finished. The findings that held are below.
      - Minor
      - Both are listed and bounded.
      - Sign-off crossings and constrained checks
-     - Bank passes. The top lists its crossings, and its check found two STATUS bits taken into synchronizers as unregistered decodes (pending list)
+     - Bank passes. The top's first check found two STATUS bits taken into synchronizers as unregistered decodes; both are now registered in clk (specification, section 8) and the top's crossings check passes (commit ca7e7ae)
