@@ -135,10 +135,10 @@ include ci.mk
 # Every level from its RTL to GDS, then the sign-off command, the bank
 # first, and the project's own scripts. Each command runs even when an
 # earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan flat-timing \
+SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan flat-timing-final \
                  check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-ir
 
-.PHONY: signoff signoff-bank signoff-top
+.PHONY: signoff signoff-bank signoff-top flat-timing-final
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -153,6 +153,11 @@ signoff-bank: layout-bank
 
 signoff-top: layout-top
 	signoff run signoff/lsw_top.toml
+
+# Flat timing of the routed levels, with sign-off's extraction where it is
+# newer than the netlists
+flat-timing-final: layout-bank layout-top
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final
 
 # ============================================================================
 # Hand-off views

@@ -43,6 +43,11 @@ if missing:
     print(f"error: no LEF file {' '.join(missing)}")
     sys.exit(1)
 config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+# The LEF macros keep their names, which the database's masters carry
+lef_macros = set()
+for path in lefs.split():
+    with open(path) as handle:
+        lef_macros |= set(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.M))
 # LEF macros become empty cells named after their masters, which the cell
 # layouts fill below.
 config.macro_resolution_mode = 1
@@ -68,13 +73,18 @@ die = pya.DBox(*(float(value) / units for value in
 # Cell layouts
 # -----------------------------------------------------------------------------
 
+library_names = set()
 for gds in cells.split():
     layout.read(gds)
+    probe = pya.Layout()
+    probe.read(gds)
+    library_names |= {cell.name for cell in probe.each_cell()}
     print(f"cells: {gds}")
 
 # A hardened block's GDS holds its own copies of the library cells and vias.
 # Read like the library, each copy would add its shapes to the cell of the
 # same name a second time, and the block would differ from its own GDS. So
+# this level's own cells that share a name with the block's are renamed,
 # the block's cell is emptied and marked a placeholder, the library cells
 # that this level does not use are dropped, and the block's GDS is read
 # with existing cells kept: the placeholder fills, the cells that only the
@@ -84,6 +94,15 @@ for gds in block_files:
     probe = pya.Layout()
     probe.read(gds)
     block_names = [cell.name for cell in probe.top_cells()]
+    # The DEF's generated vias are named by their cuts, not by their
+    # enclosures, so this level and the block can hold two vias of one name
+    # and different metal. This level's copies take its own name first.
+    for cell in probe.each_cell():
+        mine = layout.cell(cell.name)
+        if mine is not None and cell.name not in library_names and cell.name not in block_names \
+                and cell.name not in lef_macros:
+            mine.name = f"{top_name}_{cell.name}"
+            print(f"renamed {cell.name} of {top_name} to {mine.name}")
     for name in block_names:
         cell = layout.cell(name)
         if cell is None:
