@@ -170,7 +170,7 @@ handoff: layout-bank layout-top
 	@mkdir -p $(HANDOFF)
 	cp $(BANK_FINAL)/lsw_bank.gds $(BANK_FINAL)/lsw_bank.v $(BANK_FINAL)/lsw_bank.spef $(HANDOFF)/
 	cp $(TOP_FINAL)/lsw_top.gds $(TOP_FINAL)/lsw_top.v $(TOP_FINAL)/lsw_top.spef $(HANDOFF)/
-	cp $(BANK_VIEW_FILES) $(HANDOFF)/
+	cp $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
 	cp constraints/lsw_top.sdc constraints/lsw_bank.sdc upf/lsw_top.upf $(HANDOFF)/
 	@ls -l $(HANDOFF)
 

@@ -27,7 +27,7 @@ set targets {
     design             lsw_top
     pin_rules          {in_* west l1_req_* east l1_rsp_* east out_* south ring_* north win_* north}
     pin_layer_rules    {out_* {M3 M5 M7}}
-    macro_rules        {fakeregfile_* north lsw_bank spine}
+    macro_rules        {fakeregfile_* east lsw_bank spine}
     scan_chains        8
     scan_first         16
     scan_length        1300

@@ -52,6 +52,7 @@ TABLE = [
     (floorplan("top", "channel"), {"channel/u_bank1.east", "channel/u_bank3.east"}),
     (floorplan("top", "outline"), {"outline_ratio"}),
     (floorplan("top", "orientation"), {"orientation/u_bank2"}),
+    (floorplan("top", "memory_orientation"), {"keepout/u_payload.u_macro", "orientation/u_payload.u_macro"}),
     (floorplan("top", "pin_side"), {"pin_side/ring_"}),
     (floorplan("top", "egress_layer"), {"pin_layer/out_"}),
     (floorplan("top", "supply_mesh"), {"supply_mesh"}),

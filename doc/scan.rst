@@ -181,7 +181,10 @@ session that did not run.
 3.2 Results
 -----------
 
-The results below come from two sets of databases. The placed set is
+The results below come from three sets of databases. The final set is
+both levels' routed netlists with sign-off's extraction (``make
+flat-timing FLAT_STAGE=final``, which ``make signoff`` runs), on the top
+of commit 581ba95. The placed set is
 both levels' ``4_place``, with parasitics estimated from placement and
 ideal clocks. The global set is the top's ``6_global_route``, with
 parasitics estimated from its global routes and propagated clocks, and
@@ -211,6 +214,12 @@ Global  win_off slow   -234.5    -244.2    -884    -933    5.2   13.9  13.1  83.
 Global  win_off fast   133.3     131.7     0       0       133.3 489.1 489.2 387.7
 Global  shift   slow   -3,473.0  -3,473.0  -53,860 -53,860 640.3 (1)   (1)   (1)
 Global  shift   fast   -3,243.9  -3,243.9  -51,382 -51,382 823.6 (1)   (1)   (1)
+Final   func    slow   14.4      2.5       0       0       14.4  38.0  38.6  82.0
+Final   func    fast   154.6     148.3     0       0       154.6 489.8 489.6 389.8
+Final   win_off slow   14.4      2.5       0       0       14.4  38.0  38.6  82.0
+Final   win_off fast   154.4     148.1     0       0       154.4 489.8 489.6 389.8
+Final   shift   slow   615.6     615.6     0       0       615.6 (1)   (1)   (1)
+Final   shift   fast   813.6     813.6     0       0       813.6 (1)   (1)   (1)
 ======= ======= ====== ========= ========= ======= ======= ===== ===== ===== ======
 
 (1) The func figure plus the 9 ns that the shift period adds.
@@ -227,16 +236,25 @@ Placed  all     slow   18.8     18.8     128.2   99.2    52.4
 Placed  all     fast   0.4      1.7      56.9    41.1    0.4
 Global  all     slow   25.8     25.8     161.2   160.8   51.6
 Global  all     fast   8.4      10.4     65.6    65.5    20.0
+Final   all     slow   24.5     24.5     183.0   183.0   55.2
+Final   all     fast   9.9      10.6     72.9    72.6    19.5
 ======= ======= ====== ======== ======== ======= ======= =======
 
-Both sets fail setup in shift at both corners and in func at the slow
-corner, and the global set also in win_off at the slow corner. Without
+The final set meets setup and hold in every mode at both corners, in
+the flat view and in the top alone. The placed and global sets, which
+came before the fixes below, fail setup in shift at both corners and in
+func at the slow corner, and the global set also in win_off at the slow
+corner. Without
 parasitics,
 which take away the wire delay that hold relies on, the placed set also
 fails hold (-7.0 ps at the slow corner and -11.3 ps at the fast one).
 
 3.3 Findings
 ------------
+
+These findings concern the placed and global sets, and were mended
+before the final set: sign-off's shift mode holds ``win_pgood`` at 1, and
+the flow times the scan ports with the functional budget.
 
 In shift, every bank chain's ``scan_out`` misses setup by 3.2 to 3.5 ns
 in the flat view and in the top alone (TNS -51 to -55 ns over the 16
@@ -274,8 +292,8 @@ than those of the top alone, and are judged in the top view.
 ----------
 
 The placed figures use estimated wires and ideal clocks, and the global
-set uses the top's global routes, so none is a sign-off figure. The
-routed top is not timed yet, because it has no final database. In the
+set uses the top's global routes, so neither is a sign-off figure. The
+final set uses sign-off's extraction of both levels. In the
 flat view about 200 drivers more than in the top alone have no
 parasitics, the scan input buffer nets among them, whose escaped names
 the extraction and the netlist spell differently. A parasitics file

@@ -7,7 +7,7 @@ DIVIDERCHAR "/" ;
 MACRO lsw_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 20 BY 10 ;
+  SIZE 30 BY 12 ;
   SYMMETRY X Y ;
   PIN clk
     DIRECTION INPUT ;
@@ -46,7 +46,7 @@ MACRO lsw_bank
     USE POWER ;
     PORT
       LAYER M6 ;
-        RECT 0.000 4.000 20.000 4.288 ;
+        RECT 0.000 4.000 30.000 4.288 ;
     END
   END VDD
   PIN VSS
@@ -54,7 +54,7 @@ MACRO lsw_bank
     USE GROUND ;
     PORT
       LAYER M6 ;
-        RECT 0.000 6.000 20.000 6.288 ;
+        RECT 0.000 6.000 30.000 6.288 ;
     END
   END VSS
 END lsw_bank

@@ -19,7 +19,7 @@ SIZES = {
     "TAPCELL_ASAP7_75t_R": (108, 270),
     "fakeregfile_64x64": (8360, 28000),
     "fakeregfile_128x64": (8360, 33600),
-    "lsw_bank": (20000, 10000),
+    "lsw_bank": (30000, 12000),
 }
 
 
@@ -230,7 +230,7 @@ def top(variant):
     west, centre = um(6.0), um(10.0)
     east = um(14.0) if variant == "channel" else um(12.0)
     south = north = um(2.16)
-    spine = um(28.0) if variant == "outline" else um(22.0)
+    spine = um(40.0) if variant == "outline" else um(30.0)
     width = west + 2 * bank_width + centre + east
     height = south + 2 * bank_height + spine + north
     layout = Layout("lsw_top", width, height)
@@ -247,13 +247,17 @@ def top(variant):
         layout.place(name, "lsw_bank", x, y, orient, "FIXED")
         layout.blockages.append(("", (x, y, x + bank_width, y + bank_height)))
 
+    # The memory stands upright in the spine, mirrored so that its pins face
+    # east, with a soft keep-out before them
     sram_long, sram_short = SIZES["fakeregfile_64x64"][1], SIZES["fakeregfile_64x64"][0]
     sram_x = west + um(14.0)
-    sram_y = spine_y0 + 2 * halo
-    layout.place("u_payload.u_macro", "fakeregfile_64x64", sram_x, sram_y, "E", "FIXED")
-    layout.blockages.append((" + SOFT", (sram_x, sram_y + sram_short, sram_x + sram_long,
-                                          sram_y + sram_short + um(4.0))))
-    layout.add_rows(margin, width - margin, sram_y + sram_short + halo, north_y - halo)
+    sram_y = spine_y0 + halo
+    sram_orient = "N" if variant == "memory_orientation" else "FN"
+    layout.place("u_payload.u_macro", "fakeregfile_64x64", sram_x, sram_y, sram_orient, "FIXED")
+    layout.blockages.append((" + SOFT", (sram_x + sram_short, sram_y, sram_x + sram_short + um(4.0),
+                                          sram_y + sram_long)))
+    layout.add_rows(sram_x + sram_short + halo, width - margin, spine_y0 + halo, north_y - halo)
+    layout.add_rows(west, sram_x - halo, spine_y0 + halo, north_y - halo)
     layout.add_rows(margin, west - halo, margin, height - margin)
     for index, (x, y, sites, row_orient) in enumerate(layout.rows):
         layout.place(f"tap_{index}", "TAPCELL_ASAP7_75t_R", x, y, row_orient, "FIXED")
@@ -301,7 +305,7 @@ DIVIDERCHAR "/" ;
 MACRO lsw_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 20 BY 10 ;
+  SIZE 30 BY 12 ;
   SYMMETRY X Y ;
 {pins}END lsw_bank
 END LIBRARY
@@ -327,7 +331,7 @@ def bank_lef():
                            x0=x - 0.012, y0=0.0, x1=x + 0.012, y1=0.084)
     for name, use, y in (("VDD", "POWER", 4.0), ("VSS", "GROUND", 6.0)):
         pins += PIN.format(name=name, direction="INOUT", use=use, layer="M6",
-                           x0=0.0, y0=y, x1=20.0, y1=y + 0.288)
+                           x0=0.0, y0=y, x1=30.0, y1=y + 0.288)
     return BANK_LEF.replace("{pins}", pins)
 
 
@@ -346,8 +350,9 @@ CASES = [
     ("bank", "signal_layer", "bank clk wire on M7"),
     ("top", "good", "top that meets every floorplan target"),
     ("top", "channel", "top east channel 14 um wide"),
-    ("top", "outline", "top spine 28 um, outline 1.34:1"),
+    ("top", "outline", "top spine 40 um, outline 1.29:1"),
     ("top", "orientation", "top u_bank2 upright, pins to the die edge"),
+    ("top", "memory_orientation", "top u_payload unmirrored, pins to the west"),
     ("top", "pin_side", "top ring_data on the east edge"),
     ("top", "egress_layer", "top out_valid on M4"),
     ("top", "supply_mesh", "top with no M8 straps"),
