@@ -148,11 +148,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record,
+# which renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff-bank: layout-bank
-	signoff run signoff/lsw_bank.toml
+	signoff run signoff/lsw_bank.toml $(SIGNOFF_ARGS)
 
 signoff-top: layout-top
-	signoff run signoff/lsw_top.toml
+	signoff run signoff/lsw_top.toml $(SIGNOFF_ARGS)
 
 # Flat timing of the routed levels, with sign-off's extraction where it is
 # newer than the netlists

@@ -69,6 +69,16 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
 die = pya.DBox(*(float(value) / units for value in
                  re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header).groups()))
 
+# Macros that the kit ships without a layout (allow_empty) stay black boxes,
+# as in the stock flow. The reader draws their LEF pins, and the register
+# files' LEF puts pins 24 nm from the ends of their own M4 rails, which the
+# deck then counts against M4.S.2 at every such pin.
+allowed = re.compile(allow_empty) if allow_empty else None
+if allowed:
+    for cell in layout.each_cell():
+        if allowed.fullmatch(cell.name):
+            cell.clear()
+
 # -----------------------------------------------------------------------------
 # Cell layouts
 # -----------------------------------------------------------------------------
@@ -140,7 +150,6 @@ if not drawn.inside(die.enlarged(0.1, 0.1)) or drawn.width() < 0.9 * die.width()
     print(f"error: the drawing spans {drawn}, the DEF's die {die}")
     sys.exit(1)
 
-allowed = re.compile(allow_empty) if allow_empty else None
 empty = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
