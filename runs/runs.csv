@@ -33,3 +33,6 @@ top_gr_line_pins,d0a4c04,top,6_global_route,-7.9,-7.9,10.2,107,,,trial floorplan
 top_gr_off_straps,d0a4c04,top,6_global_route,-2.6,-2.6,10.1,305,,,trial floorplan on d0a4c04: pin edges midway between M5 straps; payload nets wrap round it (top_spine_slots)
 top_route_slots,945408e,top,7_detail_route,6.9,0,10.1,179,0,7159,sram_slots 0.2 1/3 2/3; on tracks; 0 markers after 50 s (top_spine_slots)
 top_eco_slots,945408e,top,8_eco,2.0,0,11.1,179,0,,repair on extracted wires and reroute; 0 markers (top_spine_slots)
+top_rest,581ba95,top,signoff,,,,,124,,--only decks and timing checks: lvs clocks sdc constrained exceptions pass; drc 124 M4.S.2 at the register files' pins (top_gds_merge)
+bank_decks,7b2a341,bank,signoff,,,,,0,,--only drc,lvs with the register files as black boxes: both pass (top_gds_merge)
+top_decks,7b2a341,top,signoff,,,,,0,,--only drc,lvs with the register files as black boxes: both pass (top_gds_merge)
