@@ -26,8 +26,8 @@ Layout          lsw_top.gds, lsw_bank.gds               The layout flow and a
                                                         KLayout merge
 Abstract        lsw_top.lef, lsw_bank.lef               The router, from the routed
                                                         database
-Timing models   lsw_bank_{slow,typical,fast}.lib        The router, one session a
-                                                        corner
+Timing models   lsw_top_{slow,typical,fast}.lib,        The router, one session a
+                lsw_bank_{slow,typical,fast}.lib        corner
 Netlist         lsw_top.v, lsw_bank.v                   The routed databases
 Parasitics      lsw_top.spef, lsw_bank.spef             Extraction of the routed
                                                         databases
@@ -36,9 +36,13 @@ Power intent    lsw_top.upf                             upf/, unchanged
 =============== ======================================= ============================
 
 The SRAM macros (fakeregfile_64x64 and fakeregfile_128x64) are the
-kit's and have no layout. Their Liberty views are typical only, so the
-constraints derate them by 10%, and every figure that rests on them is
-an estimate.
+kit's and have no layout. Both GDS files hold them as empty cells
+(black boxes), as the stock flow does: their LEF places pins 24 nm from
+the ends of their own M4 rails, which a drawing of that LEF would break
+the M4 spacing rule with. The macros' own layout must be merged in
+their place. Their Liberty views are typical only, so the constraints
+derate them by 10%, and every figure that rests on them is an
+estimate.
 
 3 Supplies
 ==========
