@@ -55,12 +55,17 @@ check-floorplan-top:
 # Vt mix
 # ============================================================================
 
+# Repairs after placement add fast cells, so the mix is judged on the final
+# layouts, and on another DEF when one is named.
+BANK_VT_DEF ?= build/bank/final/lsw_bank.def
+TOP_VT_DEF  ?= build/top/final/lsw_top.def
+
 .PHONY: check-vt-bank check-vt-top
 check-vt-bank:
-	python3 checks/vt_mix.py $(BANK_CHECK_DEF)
+	python3 checks/vt_mix.py $(BANK_VT_DEF)
 
 check-vt-top:
-	python3 checks/vt_mix.py $(TOP_CHECK_DEF)
+	python3 checks/vt_mix.py $(TOP_VT_DEF)
 
 # ============================================================================
 # IR split

@@ -172,8 +172,8 @@ Target               Runs
 ==================== ==========================================================
 check-floorplan-bank Floorplan and scan check on ``build/bank/layout/4_place.def``
 check-floorplan-top  Floorplan and scan check on ``build/top/layout/4_place.def``
-check-vt-bank        Vt check on the bank's placed DEF
-check-vt-top         Vt check on the top's placed DEF
+check-vt-bank        Vt check on the bank's final DEF
+check-vt-top         Vt check on the top's final DEF
 check-ir             IR split on both sign-off reports
 floorplan-check      Floorplan and Vt checks of the levels in
                      ``FLOORPLAN_CHECK_LEVELS`` (CI, default ``bank``)

@@ -36,3 +36,5 @@ top_eco_slots,945408e,top,8_eco,2.0,0,11.1,179,0,,repair on extracted wires and 
 top_rest,581ba95,top,signoff,,,,,124,,--only decks and timing checks: lvs clocks sdc constrained exceptions pass; drc 124 M4.S.2 at the register files' pins (top_gds_merge)
 bank_decks,7b2a341,bank,signoff,,,,,0,,--only drc,lvs with the register files as black boxes: both pass (top_gds_merge)
 top_decks,7b2a341,top,signoff,,,,,0,,--only drc,lvs with the register files as black boxes: both pass (top_gds_merge)
+bank_signoff_clean,dcc8a37,bank,signoff,82.4,0,19.5,0,0,3850,make signoff from a clean checkout: SIGNOFF PASS with --record (top_signoff_clean)
+top_signoff_clean,dcc8a37,top,signoff,7.3,0,10.6,,0,7220,make signoff from a clean checkout: SIGNOFF OPEN; 26 pass; power and ir open on the locked macro_mw (top_signoff_clean)

@@ -63,3 +63,16 @@ reach the register file's pins, and at two bank edges.
     SIGNOFF FAIL lsw_top (not signed off): 22 passed; failed: crossings, routing, power, ir, drc, lvs, slack
 
 The run recorded the top's figures in runs/signoff.csv.
+
+4 Later findings
+================
+
+Two diagnoses above were wrong, as later runs showed (record "Top GDS:
+the bank drawn as its own GDS, the register files as black boxes"). The
+LVS fault came from the merge, which read the bank's GDS like a library
+and drew its shared cells twice, and from a generated via of one name
+and two shapes; merging again from the same bank GDS did not mend it.
+The M4.S.2 markers lay at the register files' pins, between the pins
+and the files' own rails as the LEF draws them, and came back with the
+router on its tracks (124 markers) until the files were left as black
+boxes.
