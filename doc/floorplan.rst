@@ -417,17 +417,22 @@ of the tree behind the bank clock gate ``u_bank_cg``. Their Liberty
 views give the tree's own latency inside the bank (202 to 247 ps at the
 slow corner, 116 to 139 ps at the fast one), so the tree reaches their
 clock pins that much ahead of the top's registers. The table below gives
-the trees at the slow corner.
+the trees at the slow corner, as the tree builder reported them on the
+present top (commit 945408e and later).
 
 ============================== ================= =================
 Item                           clk               ring_clk
 ============================== ================= =================
-Sinks                          7,028             62
-Clock buffers                  356 in 12 levels  4 in 2 levels
-Latency at the sinks           168 to 360 ps     84 to 87 ps
-Largest slew at a register     35 ps             28 ps
-Clock wire                     14,961 um         217 um
+Sinks                          7,030             62
+Clock buffers                  285               4
+Latency at the sinks           169 to 371 ps     74 to 75 ps
+Largest slew at a register     35 ps             31 ps
+Clock wire                     14,411 um         188 um
 ============================== ================= =================
+
+Sign-off's clocks check, on the routed top of the clean run (record
+"Both levels: make signoff from a clean checkout"), reads 32 ps of skew
+among the registers and 332 ps of latency.
 
 The spread of the clk latencies counts the bank pins, which are reached
 early on purpose. Hold repair adds about 4,400 buffers, most of them at

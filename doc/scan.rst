@@ -249,6 +249,27 @@ parasitics,
 which take away the wire delay that hold relies on, the placed set also
 fails hold (-7.0 ps at the slow corner and -11.3 ps at the fast one).
 
+Sign-off counts the clock tree of one level at a time. In the flat view
+the script also writes the late arrival of ``clk`` at every register's
+clock pin of both levels, through the top's tree and the banks' trees,
+and the table gives its range on each side (``FLAT TIMING`` fails when
+such a file is missing or unparsed). The final set, in ps:
+
+======= ====== ========= ====== ====== ======
+Corner  Side   Registers First  Last   Spread
+======= ====== ========= ====== ====== ======
+slow    top    7,029     346.1  399.4  53.3
+slow    banks  20,424    330.3  383.4  53.1
+slow    both             330.3  399.4  69.1
+fast    top    7,029     205.9  241.8  35.9
+fast    banks  20,424    196.7  225.4  28.7
+fast    both             196.7  241.8  45.1
+======= ====== ========= ====== ====== ======
+
+The insertion delay from the clk pin is thus 330 to 399 ps at the slow
+corner, and the banks' registers take their clock up to 16 ps before
+the top's, as the top's tree aimed (floorplan, section 3.5).
+
 3.3 Findings
 ------------
 

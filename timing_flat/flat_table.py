@@ -97,6 +97,32 @@ def main():
                     for _, key, width in columns))
     if not any(view == "flat" for view, _, _ in results):
         problems.append("no flat result")
+    # Clock arrival at the registers of clk in the flat view, beside each
+    # flat session's result
+    lines.append("")
+    lines.append("clk arrival at the registers, flat view, late (ps): insertion delay and spread")
+    lines.append(f"{'mode':8s} {'corner':6s} {'side':5s} {'registers':>9s} {'first':>8s} {'last':>8s} {'spread':>8s}")
+    for path in args.results:
+        key, result = read_result(path)
+        view, mode, corner = key
+        if view != "flat" or mode != "func":
+            continue
+        clock_path = os.path.splitext(path)[0] + ".clock.txt"
+        if not os.path.isfile(clock_path):
+            problems.append(f"{clock_path}: missing")
+            continue
+        with open(clock_path) as clock:
+            rows = [line.split() for line in clock if line.strip()]
+        if sorted(row[0] for row in rows) != ["bank", "top"] or any(len(row) != 4 for row in rows):
+            problems.append(f"{clock_path}: unparsed")
+            continue
+        first_all = min(float(row[2]) for row in rows)
+        last_all = max(float(row[3]) for row in rows)
+        for side, count, first, last in rows:
+            first, last = float(first), float(last)
+            lines.append(f"{mode:8s} {corner:6s} {side:5s} {int(count):9d} {first:8.1f} {last:8.1f} {last - first:8.1f}")
+        lines.append(f"{mode:8s} {corner:6s} {'both':5s} {'':9s} {first_all:8.1f} {last_all:8.1f} {last_all - first_all:8.1f}")
+
     lines.append("")
     for problem in problems:
         lines.append(f"ERROR {problem}")

@@ -167,6 +167,31 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $re
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/$stem.hold.rpt
 check_setup -no_clock -verbose > $report_dir/$stem.unclocked.rpt
 
+# Clock arrival at the registers of clk, which sign-off counts one level at
+# a time: late arrivals (ps) of the top's registers and of the banks'
+# registers, in the flat view only, where both are timed through one tree.
+if {$view eq "flat"} {
+  set arrivals [dict create top {} bank {}]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set side [expr {[string match u_bank* [get_full_name $pin]] ? "bank" : "top"}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    dict lappend arrivals $side $arrival
+  }
+  set clock_out [open $report_dir/$stem.clock.txt w]
+  foreach side {top bank} {
+    set values [dict get $arrivals $side]
+    if {[llength $values] == 0} {
+      error "no $side register takes clk"
+    }
+    set values [lsort -real $values]
+    puts $clock_out [format "%s %d %.1f %.1f" $side [llength $values] [lindex $values 0] [lindex $values end]]
+  }
+  close $clock_out
+}
+
 set out [open $result_file w]
 puts $out [format "%-5s %-8s %-5s %10s %12s %10s %10s %10s %10s %12s %10s %10s %10s %9s %10s %8s %8s %s" \
   $view $mode $corner \
