@@ -101,7 +101,7 @@ ci-equiv-placed: $(CI_BANK_NETLIST) $(BANK_SYNTH_NETLIST)
 .PHONY: ci-floorplan ci-checks-selftest
 ci-floorplan: $(CI_BANK_PLACED).odb
 	@$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_LEVELS=bank \
-	  BANK_CHECK_DEF=$(CI_BANK_PLACED).def CHECK_DIR=$(CI_DIR)/checks
+	  BANK_CHECK_DEF=$(CI_BANK_PLACED).def BANK_VT_DEF=$(CI_BANK_PLACED).def CHECK_DIR=$(CI_DIR)/checks
 
 ci-checks-selftest:
 	@$(MAKE) --no-print-directory checks-selftest
