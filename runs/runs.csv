@@ -38,3 +38,5 @@ bank_decks,7b2a341,bank,signoff,,,,,0,,--only drc,lvs with the register files as
 top_decks,7b2a341,top,signoff,,,,,0,,--only drc,lvs with the register files as black boxes: both pass (top_gds_merge)
 bank_signoff_clean,dcc8a37,bank,signoff,82.4,0,19.5,0,0,3850,make signoff from a clean checkout: SIGNOFF PASS with --record (top_signoff_clean)
 top_signoff_clean,dcc8a37,top,signoff,7.3,0,10.6,,0,7220,make signoff from a clean checkout: SIGNOFF OPEN; 26 pass; power and ir open on the locked macro_mw (top_signoff_clean)
+bank_drc_seed7,754b5d6,bank,signoff,,,,,0,,--only drc --seed 7 on the layout of dcc8a37: another draw of 36 windows passes (top_signoff_clean)
+top_drc_seed7,754b5d6,top,signoff,,,,,1,,--only drc --seed 7 on the layout of dcc8a37: 1 V0.M1.AUX.3 at (88.13 79.52) where stacked via1 landings meet an OR2x2 M1 pin (top_signoff_clean)

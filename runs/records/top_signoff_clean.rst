@@ -62,3 +62,23 @@ change of the locked limits: they give power.macro_mw for
 fakeregfile_64x64, which the top holds only inside its hardened banks.
 The top's setup margin is 7.3 ps at the slow corner, on the grant path
 into the request registers' hold-off counter.
+
+4 Second draw of the DRC windows
+================================
+
+Sign-off's DRC judges a draw of windows (131 of the top's 651, 36 of
+the bank's 98). Runs with ``--only drc --seed 7`` on the same layouts:
+
+::
+
+    lsw_bank  PASS  drc  3 of 3 items passed; the deck ran on 36 of the die's 98 windows
+    lsw_top   FAIL  drc  rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+                         the direction perpendicular to the M1 length' at (88.14, 79.52) in lsw_top
+
+At that place the router's two stacked via1 landings (M1 at x 88.128
+to 88.146, y 79.486 to 79.544) meet the A pin of an OR2x2 beside the
+cell's own V0 (88.128 to 88.146, 79.506 to 79.524), and the merged M1
+no longer matches the V0's width. The router's rules do not hold this
+rule. The marker is listed in the README; it cannot stand in the
+pending list, which the default draw would then fail. Mending it needs
+the net's pin access routed again by an ECO on the routed top.
