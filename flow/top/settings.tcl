@@ -124,5 +124,8 @@ set clock_sink_slew  45
 # Detailed routing and fill
 # -----------------------------------------------------------------------------
 
-set routing_layers   M1-M7
+# The router reaches the cells' M1 pins with vias, and runs no wire on M1:
+# a wire that ran along an M1 pin from one via to another beside the cell's
+# V0 broke V0.M1.AUX.3, which the router's rules do not hold.
+set routing_layers   M2-M7
 set fill_cells       {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
