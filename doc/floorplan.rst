@@ -454,7 +454,12 @@ banks' pins on two layers (section 2.3) each took about a third of the
 markers off the first detailed route. The memories' pins and the banks'
 pin edges held the rest until the memories moved (section 3.2). The
 router keeps to the tracks with its standard options, on eight pinned
-threads. The table below gives the present top (commit 945408e).
+threads, and runs no wire on M1: it reaches the cells' M1 pins by vias,
+as the platform's flow does. Allowed M1, it ran 22,642 short wires
+there, and one that ran along an OR2x2's pin from via to via broke
+V0.M1.AUX.3 beside the cell's V0 (runs record "Both levels: make
+signoff from a clean checkout", section 4). The table below gives the
+present top (commit bbf467a).
 
 ============================== ============
 Item                           Value
@@ -464,7 +469,7 @@ Global route overflow          179 tracks
 Peak overflow of a gcell       5 tracks
 Worst setup, global route      +6.9 ps
 Worst hold, global route       +10.1 ps
-Router markers, first call     0 (50 s)
+Router markers, first call     0 (38 s)
 Markers after the last stage   0
 ============================== ============
 

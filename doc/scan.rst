@@ -184,7 +184,7 @@ session that did not run.
 The results below come from three sets of databases. The final set is
 both levels' routed netlists with sign-off's extraction (``make
 flat-timing FLAT_STAGE=final``, which ``make signoff`` runs), on the top
-of commit 581ba95. The placed set is
+of commit bbf467a. The placed set is
 both levels' ``4_place``, with parasitics estimated from placement and
 ideal clocks. The global set is the top's ``6_global_route``, with
 parasitics estimated from its global routes and propagated clocks, and
@@ -214,12 +214,12 @@ Global  win_off slow   -234.5    -244.2    -884    -933    5.2   13.9  13.1  83.
 Global  win_off fast   133.3     131.7     0       0       133.3 489.1 489.2 387.7
 Global  shift   slow   -3,473.0  -3,473.0  -53,860 -53,860 640.3 (1)   (1)   (1)
 Global  shift   fast   -3,243.9  -3,243.9  -51,382 -51,382 823.6 (1)   (1)   (1)
-Final   func    slow   14.4      2.5       0       0       14.4  38.0  38.6  82.0
-Final   func    fast   154.6     148.3     0       0       154.6 489.8 489.6 389.8
-Final   win_off slow   14.4      2.5       0       0       14.4  38.0  38.6  82.0
-Final   win_off fast   154.4     148.1     0       0       154.4 489.8 489.6 389.8
-Final   shift   slow   615.6     615.6     0       0       615.6 (1)   (1)   (1)
-Final   shift   fast   813.6     813.6     0       0       813.6 (1)   (1)   (1)
+Final   func    slow   15.0      3.0       0       0       15.0  58.0  58.6  82.0
+Final   func    fast   155.3     148.5     0       0       155.3 492.2 492.1 389.8
+Final   win_off slow   15.0      3.0       0       0       15.0  58.0  58.6  82.0
+Final   win_off fast   155.3     148.5     0       0       155.3 492.2 492.1 389.8
+Final   shift   slow   622.9     622.9     0       0       622.9 (1)   (1)   (1)
+Final   shift   fast   817.9     817.9     0       0       817.9 (1)   (1)   (1)
 ======= ======= ====== ========= ========= ======= ======= ===== ===== ===== ======
 
 (1) The func figure plus the 9 ns that the shift period adds.
@@ -236,8 +236,8 @@ Placed  all     slow   18.8     18.8     128.2   99.2    52.4
 Placed  all     fast   0.4      1.7      56.9    41.1    0.4
 Global  all     slow   25.8     25.8     161.2   160.8   51.6
 Global  all     fast   8.4      10.4     65.6    65.5    20.0
-Final   all     slow   24.5     24.5     183.0   183.0   55.2
-Final   all     fast   9.9      10.6     72.9    72.6    19.5
+Final   all     slow   23.4     23.4     180.9   179.8   55.2
+Final   all     fast   10.5     10.5     72.7    72.3    19.5
 ======= ======= ====== ======== ======== ======= ======= =======
 
 The final set meets setup and hold in every mode at both corners, in
@@ -258,16 +258,16 @@ such a file is missing or unparsed). The final set, in ps:
 ======= ====== ========= ====== ====== ======
 Corner  Side   Registers First  Last   Spread
 ======= ====== ========= ====== ====== ======
-slow    top    7,029     346.1  399.4  53.3
-slow    banks  20,424    330.3  383.4  53.1
-slow    both             330.3  399.4  69.1
-fast    top    7,029     205.9  241.8  35.9
-fast    banks  20,424    196.7  225.4  28.7
-fast    both             196.7  241.8  45.1
+slow    top    7,029     347.3  398.6  51.3
+slow    banks  20,424    330.2  384.4  54.2
+slow    both             330.2  398.6  68.4
+fast    top    7,029     205.2  240.7  35.5
+fast    banks  20,424    196.3  225.1  28.8
+fast    both             196.3  240.7  44.4
 ======= ====== ========= ====== ====== ======
 
 The insertion delay from the clk pin is thus 330 to 399 ps at the slow
-corner, and the banks' registers take their clock up to 16 ps before
+corner, and the banks' registers take their clock up to 17 ps before
 the top's, as the top's tree aimed (floorplan, section 3.5).
 
 3.3 Findings

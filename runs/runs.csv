@@ -40,3 +40,6 @@ bank_signoff_clean,dcc8a37,bank,signoff,82.4,0,19.5,0,0,3850,make signoff from a
 top_signoff_clean,dcc8a37,top,signoff,7.3,0,10.6,,0,7220,make signoff from a clean checkout: SIGNOFF OPEN; 26 pass; power and ir open on the locked macro_mw (top_signoff_clean)
 bank_drc_seed7,754b5d6,bank,signoff,,,,,0,,--only drc --seed 7 on the layout of dcc8a37: another draw of 36 windows passes (top_signoff_clean)
 top_drc_seed7,754b5d6,top,signoff,,,,,1,,--only drc --seed 7 on the layout of dcc8a37: 1 V0.M1.AUX.3 at (88.13 79.52) where stacked via1 landings meet an OR2x2 M1 pin (top_signoff_clean)
+top_route_no_m1,bbf467a,top,8_eco,0.9,0,10.3,179,0,7159,detailed route on M2 to M7; 0 markers at both calls; flow's extracted timing (top_route_no_m1)
+top_signoff_m2,bbf467a,top,signoff,6.0,0,10.5,,0,7223,whole run with --record: every check but power and ir (locked limit) and levels (read a partial bank run) passes (top_route_no_m1)
+top_drc_seed7b,bbf467a,top,signoff,,,,,0,,--only drc --seed 7: passes on the top without M1 wires (top_route_no_m1)

@@ -25,15 +25,15 @@ lsw_top,bench_open_to_request_cycles,10
 lsw_top,bench_steady_end_ns,3415
 lsw_top,bench_steady_start_ns,1415
 lsw_top,bench_texels_per_cycle,4
-lsw_top,cell_area_um2,7219.71
+lsw_top,cell_area_um2,7223.47
 lsw_top,core_area_um2,59718.2
 lsw_top,die_area_um2,60800.6
 lsw_top,excepted_endpoints,1996
 lsw_top,exceptions,14
-lsw_top,hold_slack_ns,0.010615
+lsw_top,hold_slack_ns,0.010458
 lsw_top,max_delays_ns,1
 lsw_top,period_ns,1
-lsw_top,setup_slack_ns,0.007308
+lsw_top,setup_slack_ns,0.005966
 lsw_top,synth_cells,25099
 lsw_top,timed_endpoints,58864
-lsw_top,wire_length_um,798090
+lsw_top,wire_length_um,801099
