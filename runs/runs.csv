@@ -43,3 +43,5 @@ top_drc_seed7,754b5d6,top,signoff,,,,,1,,--only drc --seed 7 on the layout of dc
 top_route_no_m1,bbf467a,top,8_eco,0.9,0,10.3,179,0,7159,detailed route on M2 to M7; 0 markers at both calls; flow's extracted timing (top_route_no_m1)
 top_signoff_m2,bbf467a,top,signoff,6.0,0,10.5,,0,7223,whole run with --record: every check but power and ir (locked limit) and levels (read a partial bank run) passes (top_route_no_m1)
 top_drc_seed7b,bbf467a,top,signoff,,,,,0,,--only drc --seed 7: passes on the top without M1 wires (top_route_no_m1)
+bank_signoff_m2,1197cde,bank,signoff,82.4,0,19.5,0,0,3850,whole run in the working tree on the bank of dcc8a37: SIGNOFF PASS with lock and record (top_route_no_m1)
+top_levels_m2,1197cde,top,signoff,,,,,,,--only levels after the bank's whole run: passes (top_route_no_m1)

@@ -50,3 +50,12 @@ which stay open on the locked limit, and levels, which read the
 bank's --only drc run as the bank's last and said PARTIAL; the bank's
 whole run was repeated in the same build folder for it (run
 bank_signoff_m2).
+
+The bank's whole run in the working tree then gave SIGNOFF PASS (28
+checks, lock and record among them), and the top's levels check, run
+alone after it, passed:
+
+::
+
+    SIGNOFF PASS lsw_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  levels       1 of 1 items passed, 23 s
