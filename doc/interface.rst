@@ -12,6 +12,8 @@ wave leave in the order in which they were accepted. This document
 gives everything that can be seen at the ports and registers of the
 block. All ports are synchronous to ``clk`` unless the tables say
 otherwise, and every transfer happens at a rising edge of ``clk``.
+Each rule names the check that covers it, and section 8 describes the
+checks and lists the rules that no check covers.
 
 2 Ports
 =======
@@ -35,7 +37,13 @@ scan_out     out   24    Scan chain outputs, in the same order
 ============ ===== ===== ==========================================================
 
 At power-up ``ring_rst_n`` must be released no later than ``rst_n``.
-Both resets must be held for at least 4 cycles of their clock.
+Both resets must be held for at least 4 cycles of their clock. Every
+run of the testbench keeps both rules at power-up, and ``make resetx``
+then applies each reset alone for exactly 4 cycles.
+
+The chain order and the open clamps of scan mode are checked by ``make
+scan`` ("SCAN PASS"), whose 16 bank chains pass through the clamps. Its
+self-test with ``scan_mode`` low must fail in every bank chain.
 
 2.2 Quad ingress (west)
 -----------------------
@@ -56,10 +64,38 @@ in_payload   in    64    Filter payload, returned unchanged with the quad
 ============ ===== ===== ==========================================================
 
 A line holds 32 texels of 32 bits, and texel o of a line occupies bits
-[32o+31:32o] of the line data. ``in_ready`` is low during ``rst_n``,
-until the configuration has been reloaded after ``rst_n`` (section 4),
-while all 128 quad tags are in use, during a mode switch (section 5)
-and while the front end is full.
+[32o+31:32o] of the line data. The reference model checks in every run
+that each accepted quad leaves exactly once, with its payload and with
+the texel that each lane's line and offset select. ``test=random``
+withdraws 5% of the offers that are not taken, and a withdrawn quad
+that left would fail the same model.
+
+``in_ready`` is low in the cases below, each with its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - During ``rst_n``
+     - Reset monitor, every run ("during rst_n"), and ``make resetx``
+   * - Until the configuration has been reloaded after ``rst_n``
+       (section 4)
+     - Reset monitor ("in_ready rose", "in_ready still low"), and
+       ``test=reset`` with ``ring_rst_n`` held past ``rst_n``
+   * - All 128 quad tags in use
+     - ``test=exhaust`` ("tag exhaustion")
+   * - Drain of a switch to bypass (section 5.2)
+     - Power monitor ("accepted while the block drains for bypass") in
+       ``test=modes``, ``test=reset`` and ``test=ring``
+   * - Drain of bypass quads in a restart (section 5.3)
+     - Unchecked
+   * - Rail-loss sweep (section 5.4)
+     - Unchecked
+   * - Front end full
+     - ``test=exhaust`` ("took 160 lines", "node capacity") and the
+       reference model
 
 2.3 L1 request (east)
 ---------------------
@@ -95,6 +131,17 @@ After a line request with a node count k is granted, ``l1_req_valid``
 stays low for the next k-1 cycles, so that the bank's line latch and
 the gather are each busy for exactly k cycles a line.
 
+The L1 model checks the address, offset and tag of every request in
+every run ("carries address bits above bit 33", "carries offsets", "has
+tag", "gather request tag"), including the bank that the specification's
+hash gives. The slot field is checked only in that no tag is granted
+again before its return ("granted again before its return"). The
+reference model takes only granted requests, so any request may follow
+a refusal, and most runs refuse some. The k-1 gap is checked in
+``test=directed`` for one line of six nodes ("request presented"). The
+grant at 650 ps is a port budget of the constraints, held by sign-off's
+sdc and slack checks.
+
 2.4 L1 return (east)
 --------------------
 
@@ -108,23 +155,49 @@ l1_rsp_data    in    1024  The line, or four texels in bits [127:0] (lane i at
 ============== ===== ===== ========================================================
 
 The L1 keeps the contract below, which is part of this specification.
+The testbench's L1 model keeps it in every run, as the last column
+states.
 
-================ ====================================================================
-Rule             Value
-================ ====================================================================
-Line return      Exactly L cycles after its grant, L fixed by the L1 between 4 and 32
-Gather return    In grant order, any latency of 2 cycles or more
-Order            All returns in grant order
-Tag              l1_rsp_valid and l1_rsp_tag one cycle ahead of l1_rsp_data
-Backpressure     None
-Reset            The L1 shares rst_n and returns nothing for a request granted
-                 before it
-================ ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Rule
+     - Value
+     - L1 model
+   * - Line return
+     - Exactly L cycles after its grant, L fixed by the L1 between 4 and
+       32
+     - L is 8, or 4 and 32 in the two ``test=random`` runs, 6 in
+       ``test=directed``, 12 in ``test=reset`` and 16 in
+       ``test=railloss``
+   * - Gather return
+     - In grant order, any latency of 2 cycles or more
+     - Random latency from 2 to L+8 cycles
+   * - Order
+     - All returns in grant order
+     - A line is refused while an earlier gather would return after it
+   * - Tag
+     - l1_rsp_valid and l1_rsp_tag one cycle ahead of l1_rsp_data
+     - As stated
+   * - Backpressure
+     - None
+     - As stated
+   * - Reset
+     - The L1 shares rst_n and returns nothing for a request granted
+       before it
+     - Every return still due is dropped at rst_n
 
 The block ignores the return channel while ``rst_n`` is low. It takes
 line returns in window mode and during the drain of a switch to bypass,
 and ignores them from the closing of the clamps, or from a rail loss,
 until the next restart enters window mode (section 5).
+
+Line returns in window mode and in the drain are checked by the
+reference model's texel compare, and ``test=modes`` switches under
+traffic. That returns are ignored is unchecked. The L1 model drives no
+return after the first cycle of ``rst_n``, and no check would notice a
+late line return taken after a rail loss in ``test=railloss``.
 
 2.5 Filter egress (south)
 -------------------------
@@ -143,6 +216,11 @@ out_texel    out   128   Texel of lane i at bits [32i+31:32i]
 out_payload  out   64    The quad's payload
 ============ ===== ===== ==========================================================
 
+The egress monitor checks the hold in every run ("out_valid fell
+before the transfer", "output changed before its transfer"), also
+across a rail loss with the filter stalled in ``test=railloss``, and
+``make powerdown`` checks it on the netlist.
+
 2.6 Configuration ring (north)
 ------------------------------
 
@@ -151,9 +229,10 @@ through a daisy chain of nodes, one hop a node. This node takes a
 packet that arrives with ``ring_in_valid`` high, ``ring_in_done`` low
 and ``ring_in_hop`` zero. It performs the read or write, and forwards
 the packet in the next ``ring_clk`` cycle with ``done`` set and, for a
-read, the register's value in ``data``. Every other packet is forwarded
-in the next cycle with its hop count decremented if ``done`` is low, and
-unchanged if ``done`` is high.
+read, the register's value in ``data``. A write is forwarded with its
+data unchanged. Every other packet is forwarded in the next cycle with
+its hop count decremented if ``done`` is low, and unchanged if ``done``
+is high.
 
 ============== ===== ===== ========================================================
 Port           Dir   Width Description
@@ -170,11 +249,20 @@ ring_out_*     out         The same fields, registered, toward the next node
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and arriving
 packets are dropped.
 
+The ring monitor predicts ``ring_out_*`` in every ``ring_clk`` cycle of
+every run from the packet that arrived, and compares every field
+("ring packet out", "ring_out_valid is"). ``test=ring`` sends reads and
+writes for this node, packets for nodes 1, 2, 5 and 63 hops on, packets
+already served and 160 packets back to back. ``make resetx`` also
+checks ``ring_out_valid`` during ``ring_rst_n``. That packets are
+dropped during ``ring_rst_n`` is unchecked, because no run sends one
+then.
+
 2.7 Window power (north)
 ------------------------
 
 These ports are asynchronous and are synchronized to ``clk`` inside the
-block.
+block. Sign-off's crossings check finds a synchronizer on each input.
 
 ============ ===== ===== ==========================================================
 Port         Dir   Width Description
@@ -185,78 +273,167 @@ win_pgood    in    1     VDD_WIN is within its limits
 ============ ===== ===== ==========================================================
 
 The regulator keeps the rules below, which are part of this
-specification.
+specification. The last column gives how the testbench keeps them.
 
-=================== ==============================================================
-Rule                Value
-=================== ==============================================================
-Switch-off          Only while win_off_ok is high, and acted on within 200 ns of
-                    the win_off_ok sample that allowed it. win_rail_on falls no
-                    later than the rail starts to fall
-Switch-on           Only after win_off_ok has fallen. win_rail_on rises with the
-                    command
-Power-good          win_pgood falls no later than the rail leaves its limits, and
-                    once low stays low for at least 4 clk cycles
-=================== ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Rule
+     - Value
+     - Testbench
+   * - Switch-off
+     - Only while win_off_ok is high, and acted on within 200 ns of the
+       win_off_ok sample that allowed it. win_rail_on falls no later
+       than the rail starts to fall
+     - ``test=modes`` removes the rail after a switch, and once lowers
+       win_rail_on in the cycle in which win_off_ok falls
+   * - Switch-on
+     - Only after win_off_ok has fallen. win_rail_on rises with the
+       command
+     - ``test=modes`` and ``make powerdown``
+   * - Power-good
+     - win_pgood falls no later than the rail leaves its limits, and once
+       low stays low for at least 4 clk cycles
+     - The shortest low is 6 cycles (``test=modes``)
 
 The block keeps ``win_off_ok`` high for at least 256 cycles once it has
 risen, so that a regulator that sampled it high has acted before it
-falls. A fall of ``win_rail_on`` alone while ``win_off_ok`` is low is
-ignored, because only ``win_pgood`` reports the rail.
+falls. A fall of ``win_rail_on`` alone is ignored except during the
+64-cycle count of a restart (section 5.3), because only ``win_pgood``
+reports the rail.
+
+The power monitor checks the 256-cycle hold in every run ("win_off_ok
+fell after only"), and ``make resetx`` checks it after ``rst_n``. A
+fall of ``win_rail_on`` alone outside the count is unchecked.
 
 3 Registers
 ===========
 
 The registers are read and written over the ring. Reads of an address
 that the table does not list return 0, and writes to them are ignored.
+Bits that the table does not list read 0.
 
-======= ======== ====== ======= =================================================
-Address Name     Bits   Reset   Description
-======= ======== ====== ======= =================================================
-0x0     CTRL     [0]    1       window: 1 requests window mode, 0 bypass mode
-0x1     STATUS   [0]    0       window_active: the block is in window mode (RO)
-                 [1]    1       win_off_ok, as at the port (RO)
-                 [2]    0       rail_lost: win_pgood fell while the clamps
-                                were open (RO, sticky, cleared by rst_n)
-                 [3]    0       switching: a switch, a restart (its wait for the
-                                rail included) or a rail-loss sweep is in
-                                progress (RO)
-0x2     ID       [31:0] 0x4C535701  Block identifier (RO)
-======= ======== ====== ======= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 7 11 36 30
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+     - Check
+   * - 0x0
+     - CTRL
+     - [0]
+     - 1
+     - window: 1 requests window mode, 0 bypass mode
+     - ``test=ring`` (reset value, writes read back), ``test=reset``
+   * - 0x1
+     - STATUS
+     - [0]
+     - 0
+     - window_active: the block is in window mode (RO)
+     - STATUS reads in ``test=modes``, ``test=ring``, ``test=reset`` and
+       ``test=railloss`` ("STATUS[3:0] is")
+   * -
+     -
+     - [1]
+     - 1
+     - win_off_ok, as at the port (RO)
+     - As bit 0
+   * -
+     -
+     - [2]
+     - 0
+     - rail_lost: win_pgood fell while the clamps were open (RO, sticky,
+       cleared by rst_n)
+     - ``test=railloss`` ("after rail loss 1", "rail_lost holds",
+       "rail_lost after rst_n"), ``test=modes`` ("window after the
+       pgood dip")
+   * -
+     -
+     - [3]
+     - 0
+     - switching: a switch, a restart (its wait for the rail included)
+       or a rail-loss sweep is in progress (RO)
+     - ``test=modes`` in a restart ("restart wait, rail up"). Unchecked
+       in a switch and in a sweep
+   * - 0x2
+     - ID
+     - [31:0]
+     - 0x4C535701
+     - Block identifier (RO)
+     - ``test=ring``, ``test=reset`` ("ring read of ID")
 
 STATUS is synchronized from ``clk`` and may lag the block's state by up
 to 3 ``ring_clk`` cycles. A write to CTRL reaches the ``clk`` logic
-within 8 ``ring_clk`` cycles. Its reset value is the value after
-``ring_rst_n``.
+within 8 ``ring_clk`` cycles. Writes reach it in order, but a value
+that is overwritten before its transfer starts may never be applied,
+so only the last value written is certain to take effect. The reset
+value of CTRL is its value after ``ring_rst_n``.
+
+``test=ring`` reads every unlisted address and writes three of them
+and both read-only registers, and the ring monitor compares each read.
+The power monitor expects ingress to be closed from 9 ``ring_clk``
+cycles after a CTRL write of 0 has been answered, which checks the
+8-cycle bound ("accepted while the block drains for bypass"). The
+unlisted bits of CTRL and STATUS, the 3-cycle lag of STATUS and an
+overwritten CTRL value are unchecked. The ring monitor compares only
+bit 0 of CTRL, the STATUS reads compare bits [3:0], and the testbench
+leaves at least 4 ``ring_clk`` cycles before it reads STATUS.
 
 4 Resets
 ========
 
 The table gives the effect of each reset when it is asserted alone.
 
-============ =================================================================
-Reset        Effect when asserted alone
-============ =================================================================
-rst_n        Every quad and line in the block is dropped, tags and queues
-             return to empty, and the window returns to its power-up state
-             (off, section 5). A quad offered on the out port and not yet
-             taken is dropped. The clk copy of CTRL returns to its default
-             and is reloaded from the ring register after rst_n rises, and
-             in_ready stays low until the reload lands (at most 8 ring_clk
-             cycles after both resets have ended). No restart begins before
-             the reload. The ring registers keep their values. Returns on
-             the L1 channel are ignored during rst_n.
-ring_rst_n   The ring node and CTRL return to their defaults, and packets
-             arriving during the reset are dropped. The clk logic keeps
-             the values it last applied, and traffic continues. A CTRL
-             write after the reset reaches the clk logic as usual. A CTRL
-             write in the last 8 ring_clk cycles before the reset may be
-             lost.
-============ =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Reset
+     - Effect when asserted alone
+     - Check
+   * - rst_n
+     - Every quad and line in the block is dropped, tags and queues
+       return to empty, and the window returns to its power-up state
+       (off, section 5). A quad offered on the out port and not yet
+       taken is dropped. The clk copy of CTRL returns to its default
+       and is reloaded from the ring register after rst_n rises, and
+       in_ready stays low until the reload lands (at most 8 ring_clk
+       cycles after both resets have ended). No restart begins before
+       the reload. The ring registers keep their values. Returns on
+       the L1 channel are ignored during rst_n.
+     - ``test=reset``, in window and in bypass traffic. The reference
+       model drops every held quad, so an older quad that left would
+       fail ("the wave holds none"). The power monitor rejects a line
+       request before the restart ("outside window mode") and after
+       rst_n with CTRL.window at 0 ("must stay in bypass mode"). The
+       ring monitor reads CTRL back. The reset monitor checks the
+       reload ("in_ready still low"). The restart's wait for the
+       reload and the ignored returns are unchecked
+   * - ring_rst_n
+     - The ring node and CTRL return to their defaults, and packets
+       arriving during the reset are dropped. The clk logic keeps the
+       values it last applied, and traffic continues. A CTRL write
+       after the reset reaches the clk logic as usual. A CTRL write in
+       the last 8 ring_clk cycles before the reset may be lost.
+     - ``test=reset``, in window and in bypass traffic ("window traffic
+       across ring_rst_n", "bypass kept after ring_rst_n", "window
+       after ring_rst_n in bypass"). The ring monitor reads CTRL as 1.
+       Dropped packets and a CTRL write before the reset are unchecked
+
+While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
+``l1_req_valid`` are low and ``win_off_ok`` is high. The reset monitor
+checks the first three from the fourth cycle of every reset ("during
+rst_n"), and ``make resetx`` checks all four from the second.
 
 After ``rst_n`` rises the window is off and the block starts in bypass
 mode. If CTRL.window is 1 (the default), it then follows the restart of
-section 5.3 and enters window mode by itself.
+section 5.3 and enters window mode by itself. Every run starts this way
+and fails if window mode is not reached ("window mode not reached").
 
 5 Modes and window power
 ========================
@@ -272,6 +449,9 @@ never waits to collect taps: a bank issues its oldest open line whenever
 the L1 port can take one, so merging across quads happens only while
 the L1 port is busy.
 
+The joining rules are checked as the table of section 6 gives. That no
+bank waits to collect taps is checked by the latency of section 7.
+
 5.2 Switch to bypass
 --------------------
 
@@ -280,6 +460,16 @@ quads until every quad in the block has left. The clamps then close,
 the bank clocks stop, the bank reset is asserted, and ``win_off_ok``
 rises. Quads are accepted again, and pass in order to the L1 as gather
 requests, one per quad.
+
+The power monitor checks that no quad is accepted during the drain
+("accepted while the block drains for bypass") and that ``win_off_ok``
+rises only with the block empty ("win_off_ok rose with"), in
+``test=modes``, ``test=reset`` and ``test=ring``. In bypass mode the
+reference model checks that each quad is gathered once, in acceptance
+order ("sent ahead of older quad", "matches no held quad"), and the
+power monitor checks that no line request is presented ("must stay in
+bypass mode"). ``make powerdown`` removes the rail after a switch and checks
+that no unknown value reaches an output or a top flip-flop.
 
 5.3 Restart
 -----------
@@ -295,9 +485,21 @@ either is low. The bank clocks then run with the bank reset held for
 then stops accepting quads until every bypass quad has left, and the
 block enters window mode. Bypass quads are accepted throughout the
 wait. A CTRL.window of 0 during the wait ends the restart, and
-``win_off_ok`` rises again. A ``win_pgood`` fall after the wait and
-before the clamps open sends the restart back to its 64-cycle count,
-with no error.
+``win_off_ok`` rises again. A CTRL.window of 0 after the wait is taken
+once the block has entered window mode, which then switches back to
+bypass. A ``win_pgood`` fall after the wait and before the clamps open
+sends the restart back to its 64-cycle count, with no error.
+
+The power monitor rejects a line request or window mode before the
+wait, the count, the bank reset and the clamp delay have passed
+("outside window mode", "window mode with the rail good for"), and a
+line request while bypass quads remain ("bypass quads are in the
+block"). ``test=modes`` restarts with the rail kept up, with the rail
+off, with ``win_rail_on`` falling as the restart begins, and with a
+``win_pgood`` fall during the bank reset ("window after the pgood
+dip"). It also ends a restart during its wait ("restart cancelled").
+The closed ingress in the drain, bypass quads accepted in the wait and
+a CTRL.window of 0 after the wait are unchecked.
 
 5.4 Rail loss
 -------------
@@ -311,50 +513,160 @@ texels, the L1 staging is flushed, line returns still to come are
 ignored, STATUS.rail_lost is set, and the block continues in bypass
 mode. Every accepted quad still leaves, in wave order. A lane of a
 window quad leaves with its correct texel if its bank word was written
-before the loss, and with zero otherwise. Quads that had not yet been
-sent toward the banks are served through bypass. Ingress stops while
-the sweep runs. A line request captured from a bank as the rail fell
-can still be presented once, for a line address that no quad asked
-for, and its return is ignored. The window then restarts as in 5.3.
+before the loss, and with zero otherwise. Window quads that had not
+yet been sent toward the banks are flushed from the front end and
+leave with zero texels. Ingress stops while the sweep runs, and quads
+accepted after the block has left window mode are served through
+bypass. A line request captured from a bank as the rail fell can still
+be presented once, for a line address that no quad asked for, and its
+return is ignored. The window then restarts as in 5.3.
+
+``test=railloss`` drops ``win_pgood`` twice under load, the second time
+with the filter stalled and the L1 refusing, and ``make powerdown``
+drops the rail once at a random point of a cycle. The reference model
+accepts a correct or a zero texel in each lane of a quad held at the
+loss or accepted before ``win_off_ok`` rises again, requires every quad
+to leave in wave order ("quads never left"), and requires correct
+texels from every gather. The power monitor
+allows line requests for 16 cycles after the fall and rejects any
+later one ("outside window mode"), which checks the flush of the L1
+staging. ``test=railloss`` reads STATUS.rail_lost after the losses
+("after rail loss 1", "rail_lost holds") and waits for each restart
+("restart after rail loss 1"). ``make powerdown`` checks that the clamps keep unknown values out of
+the top, and its self-test with the clamps removed must fail. Which
+lanes leave as zero, the zeros of quads not yet sent, the closed
+ingress, the single stale request and the ignored returns are
+unchecked, and so is a loss during the drain of bypass quads in a
+restart.
 
 5.5 Order at a switch
 ---------------------
 
 Window and bypass quads never overlap in the block, because each switch
-drains the block first. Per-wave order holds across every switch.
+drains the block first. Per-wave order holds across every switch. The
+power monitor checks both directions ("win_off_ok rose with", "bypass
+quads are in the block"), and the reference model holds wave order
+across the switches of ``test=modes``, ``test=reset`` and
+``test=railloss``.
 
 6 Ordering and conflicts
 ========================
 
 The table gives the outcome wherever requests can meet on one address
-or resource. Where the order is free, any order the block produces is
-correct, and a test must accept it.
+or resource, and the check that covers it. Where the order is free,
+any order the block produces is correct, and a test must accept it.
 
-=========================================== ======================================================
-Case                                        Outcome
-=========================================== ======================================================
-Any tap in window mode                      Served by exactly one granted line request for its
-                                            line, and every granted line request serves at least
-                                            one tap (a rail loss aside)
-Two or more taps of a quad in one line      One entry; one line request serves them
-Taps of later quads in a line still open    They join the open group; no new request
-Tap for a line its bank closes in the       It opens a new group, and the line is requested
-same cycle                                  again
-Tap for a line after its request            A new group and a new request
-Two lines of one quad hashed to one bank    Sent to the bank in successive cycles
-Both ways of a set hold other open lines    The bank's inserts wait until one of them issues
-No free line slot or node in a bank         The bank's inserts wait until a line's last node is
-                                            extracted
-All 128 quad tags in use                    in_ready low until a quad leaves
-L1 refuses a request                        The same or another bank's line may be presented next
-Line requests of different banks            Round-robin between banks; order free
-Line requests of one bank                   Oldest open line first
-Quads of one wave                           Leave in acceptance order
-Quads of different waves                    Order free
-Line return outside window mode             Ignored
-Return during rst_n                         Ignored
-CTRL write during a switch                  Taken when the switch ends
-=========================================== ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Case
+     - Outcome
+     - Check
+   * - Any tap in window mode
+     - Served by exactly one granted line request for its line, and
+       every granted line request serves at least one tap (a rail loss
+       aside)
+     - Reference model, every run ("no held quad needs it", "times for
+       ... entries", texel compare)
+   * - Two or more taps of a quad in one line
+     - One entry, and one line request serves them
+     - Reference model, every run ("times for ... entries")
+   * - Taps of later quads in a line still open
+     - They join the open group, and no new request is made
+     - ``test=directed`` ("back-to-back taps while the L1 refuses"),
+       ``test=merge`` ("groups did not collect taps")
+   * - Tap for a line its bank closes in the same cycle
+     - It opens a new group, and the line is requested again
+     - Protocol model run ``lsw_insert_loop``, in which a join must find
+       an open group. ``test=directed`` ("tap at issue") accepts one or
+       two requests
+   * - Tap for a line after its request
+     - A new group and a new request
+     - ``test=directed`` ("entry reuse", exactly two requests)
+   * - Two lines of one quad hashed to one bank
+     - Sent to the bank in successive cycles
+     - ``test=directed`` ("one bank per quad"), reference model
+   * - Both ways of a set hold other open lines
+     - The bank's inserts wait until one of them issues
+     - ``test=directed`` ("set conflict"), ``test=exhaust`` ("set
+       conflict drain"), reference model
+   * - No free line slot or node in a bank
+     - The bank's inserts wait until a line's last node is extracted
+     - ``test=exhaust`` ("took 160 lines", and "node capacity" with 68
+       to 80 quads taken)
+   * - All 128 quad tags in use
+     - in_ready low until a quad leaves
+     - ``test=exhaust`` ("tag exhaustion", 128 to 135 quads held)
+   * - Quad tag or line slot in use
+     - Not granted again before its return
+     - L1 model ("granted again before its return"), reference model
+       ("still waiting for the return")
+   * - New quad at a tag just freed by the egress
+     - Each quad leaves with its own texels and payload
+     - Reference model in ``test=exhaust`` and ``test=workload``, where
+       freed tags are taken again at once
+   * - L1 refuses a request
+     - The same or another bank's line may be presented next
+     - Order free. The reference model takes only granted requests
+   * - Line requests of different banks
+     - Round-robin between banks. Order free
+     - Order free. No order is compared
+   * - Line requests of one bank
+     - Oldest open line first
+     - Protocol model run ``lsw_insert_loop``, in which groups must issue
+       in the order they were opened
+   * - Quads of one wave
+     - Leave in acceptance order
+     - Reference model, every run ("expected quad")
+   * - Release of a wave's head in the cycle in which a quad of the same
+       wave is appended
+     - Leave in acceptance order
+     - Unchecked. ``test=workload`` runs the case, but not the cycle
+       that leaves a stale second tag in the wave's release list
+   * - Quads of different waves
+     - Order free
+     - Order free. The reference model accepts any
+   * - Line return outside window mode
+     - Ignored
+     - Unchecked
+   * - Return during rst_n
+     - Ignored
+     - Unchecked
+   * - rst_n during a transfer on any port
+     - No transfer takes place. An offered quad is not taken, a quad on
+       the out port is dropped and a granted request returns nothing
+     - ``test=reset`` ("during rst_n"), reference model
+   * - Packet arriving during ring_rst_n
+     - Dropped
+     - Unchecked
+   * - CTRL write, then read
+     - Packets are served in arrival order, one a ring_clk cycle, so the
+       read returns the value written
+     - ``test=ring``, ring monitor
+   * - Two CTRL writes within one transfer to clk
+     - The later value is applied, and the earlier may be skipped
+     - Unchecked
+   * - CTRL write during a switch
+     - Taken when the switch ends
+     - ``test=modes`` ("switch with a pending CTRL write")
+   * - CTRL.window = 0 after a restart's wait
+     - Taken once the block enters window mode, which then switches back
+     - Unchecked
+   * - win_pgood fall in a restart before the clamps open
+     - The count starts again, with no error
+     - ``test=modes`` ("window after the pgood dip", "restart while the
+       rail is removed")
+   * - win_rail_on falls alone in window mode
+     - Ignored
+     - Unchecked
+   * - Rail loss under traffic
+     - As section 5.4 states
+     - ``test=railloss``, ``make powerdown``
+   * - Rail loss while bypass quads drain in a restart
+     - Bypass returns are written ahead of the sweep, so the bypass
+       quads keep their texels
+     - Unchecked
 
 7 Throughput and latency
 ========================
@@ -369,8 +681,197 @@ can leave, so a cycle that the L1 port or the egress loses while the
 block fills is never made up. The warm-up therefore holds the L1 grant
 for 8 cycles and the filter for 48, which leaves a backlog of lines and
 complete quads, and the window then measures the rate that the block
-sustains. Where all lines fall in one bank, the bank
-presents 0.5 lines per cycle, because each line costs it two set array
-reads. A tap
-that opens a group in an idle block is presented on the L1 port at most
-14 cycles after its quad is accepted.
+sustains. Runs of eight quads of one wave also leave at one a cycle.
+Where all lines fall in one bank, the bank presents 0.5 lines per
+cycle, because each line costs it two set array reads. A tap that opens
+a group in an idle block is presented on the L1 port at most 14 cycles
+after its quad is accepted.
+
+The table gives the figure and check of each rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Rule
+     - Figure
+     - Check
+   * - One line request a cycle
+     - bench_line_reads_per_cycle (``test=workload``)
+     - Sign-off goals check, at least 1.0. The run fails below 0.9
+       ("the window sustains only")
+   * - Four texels a cycle
+     - bench_texels_per_cycle (``test=workload``)
+     - Sign-off goals check, at least 4.0
+   * - Runs of one wave
+     - None
+     - ``test=workload`` fails below 900 quads in 1,000 cycles ("runs of
+       one wave leave at only")
+   * - Hot bank, 0.5 lines a cycle
+     - bench_hotbank_line_reads_per_cycle (``test=hotbank``)
+     - The run fails below 0.45 ("a hot bank presents")
+   * - Idle latency, at most 14 cycles
+     - bench_open_to_request_cycles (``test=workload``)
+     - Sign-off goals check, at most 14. Both runs fail above 14 ("a tap
+       into the idle window")
+
+8 Verification
+==============
+
+8.1 Checks
+----------
+
+The self-checking testbench (``tests/lsw_tb.sv``) runs eleven times in
+sign-off's bench check, and each run is named as sign-off prints it
+(``test=directed``, or ``test=random,seed=1,latency=4``). A rule counts
+as checked only where a check compares the outcome, and a check is
+cited by its run and the first words of its error message. The
+monitors below run in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Monitor
+     - Compares
+     - Error messages
+   * - Reference model
+     - Each quad that leaves against the oldest held quad of its wave,
+       with its payload and four texels, a zero lane being allowed only
+       after a rail loss. Every granted line against the held quads and
+       their entries, and every gather against the oldest quad not yet
+       gathered
+     - "expected quad", "lane ... expected", "the wave holds none",
+       "quads never left", "no held quad needs it", "times for ...
+       entries", "sent ahead of older quad", "matches no held quad",
+       "still waiting for the return"
+   * - L1 model
+     - Address, offset and tag of every request, and every granted tag
+       against the returns still due
+     - "carries address bits above bit 33", "carries offsets", "has
+       tag", "gather request tag", "granted again before its return",
+       "unknown bits"
+   * - Egress monitor
+     - out_valid and the offered quad held until the transfer
+     - "out_valid fell before the transfer", "output changed before its
+       transfer"
+   * - Reset monitor
+     - in_ready, out_valid and l1_req_valid during rst_n, and in_ready
+       until the reload
+     - "during rst_n", "in_ready rose", "in_ready still low", "unknown
+       control output"
+   * - Power monitor
+     - The hold of win_off_ok, the drain before it rises, the mode of
+       every request, ingress during a drain and the time of window
+       entry
+     - "win_off_ok fell after only", "win_off_ok rose with", "outside
+       window mode", "must stay in bypass mode", "bypass quads are in
+       the block", "accepted while the block drains for bypass",
+       "window mode with the rail good for"
+   * - Ring monitor
+     - Every field of ring_out_* in every ring_clk cycle
+     - "ring packet out", "ring_out_valid is", "was not forwarded",
+       "never came back"
+
+The other checks are named as their targets and sign-off print them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Check
+     - Covers
+     - Pass line
+   * - ``make powerdown``
+     - Netlist of both levels in four states through a switch-off and
+       a rail loss, with its own L1 model and regulator
+     - POWERDOWN PASS
+   * - ``make resetx``
+     - Netlist outputs during and after each reset, from unknown
+     - RESETX PASS
+   * - ``make scan``
+     - Shift through every scan chain of both levels
+     - SCAN PASS
+   * - ``make model``
+     - Protocol model runs ``lsw_messages``, ``live_messages`` and
+       ``lsw_insert_loop``
+     - model: NAME passed
+   * - Sign-off crossings, sdc, slack and goals checks
+     - Synchronizers on the asynchronous inputs, port budgets, timing
+       and the bench's figures
+     - PASS, for each check
+
+The power-down and reset simulations and the protocol models are
+described in the documents Allspice-LSW power-down and reset
+simulations and Allspice-LSW protocol models.
+
+8.2 Unchecked rules
+-------------------
+
+The rules below have no check that compares their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - Rule
+     - Section
+     - Reason
+   * - in_ready low during the drain of bypass quads in a restart
+     - 2.2, 5.3
+     - No run watches ingress in that drain
+   * - in_ready low during the rail-loss sweep
+     - 2.2, 5.4
+     - A quad accepted during the loss may leave either way
+   * - Returns ignored during rst_n
+     - 2.4, 4
+     - The L1 model drives no return after the first cycle of rst_n
+   * - Line returns ignored after the clamps close or after a rail loss
+     - 2.4, 5.4
+     - Late returns follow each rail loss, but no check would see one
+       taken
+   * - Packets dropped during ring_rst_n
+     - 2.6, 4
+     - No run sends a packet during ring_rst_n
+   * - A fall of win_rail_on alone outside the restart's count
+     - 2.7
+     - No run lowers it alone in window mode
+   * - Unlisted bits of CTRL and STATUS read 0
+     - 3
+     - Only bit 0 of CTRL and bits [3:0] of STATUS are compared
+   * - STATUS.switching during a switch and during a sweep
+     - 3
+     - STATUS is read only after each switch and sweep has ended
+   * - STATUS lags by at most 3 ring_clk cycles
+     - 3
+     - The testbench waits at least 4 cycles before it reads STATUS
+   * - Only the last of two CTRL writes within one transfer is certain
+     - 3, 6
+     - No run writes two values within one transfer
+   * - A CTRL write before ring_rst_n may be lost
+     - 4
+     - No run writes CTRL near a ring reset
+   * - No restart begins before the reload
+     - 4
+     - The reload lands long before the 256-cycle hold of win_off_ok
+       ends
+   * - Bypass quads accepted throughout the restart's wait
+     - 5.3
+     - No run counts gathers during the wait
+   * - CTRL.window = 0 after the restart's wait
+     - 5.3, 6
+     - No run writes it then
+   * - Which lanes of a window quad leave as zero, and the zeros of
+       window quads not yet sent toward the banks
+     - 5.4
+     - The reference model accepts a correct or a zero texel in every
+       lane of a quad held at the loss or accepted during it
+   * - A stale line request is presented at most once
+     - 5.4
+     - Any line request is accepted for 16 cycles after the fall
+   * - Rail loss during the drain of bypass quads in a restart
+     - 5.4, 6
+     - No run, and no netlist simulation, drops the rail then
+   * - Release and append in one wave's list in one cycle
+     - 6
+     - The cycle that leaves a stale second tag is not reached
