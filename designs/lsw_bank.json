@@ -61,7 +61,8 @@
       "+test=modes",
       "+test=railloss",
       "+test=reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -311,6 +311,34 @@ be used. The first synthesis gave 19,972 cells and 5,103 flip-flops a
 bank at 128, the value nearest the planned 20,000 cells, so the
 default is kept.
 
+3.5 Capacity
+------------
+
+While the L1 refuses every line, a bank keeps every entry it takes,
+because a node is freed only when its line returns. When the quads
+repeat a few lines, so that slots and ways do not run out first, the
+bank fills with 137 entries: one in each of its 128 nodes, one stalled
+in I1 and eight in the insert FIFO. The merge register then holds the
+quad whose entries do not all fit, and the skid buffer holds two more
+quads, after which ``in_ready`` stays low. A stream of such quads into
+an idle window is therefore taken up to the last quad whose entries
+fit in the 137, plus three quads, unless the 128 quad tags run out
+first.
+
+The table below gives the count for the streams that the testbench
+offers to each bank.
+
+============================================ ======= ==================
+Stream, all lines in one bank                Entries Quads taken
+============================================ ======= ==================
+Quads of two lines                           2 each  68 + 3 = 71
+One quad of one line, then quads of two      1, 2    1 + 68 + 3 = 72
+Quads of one line                            1 each  128 (quad tags)
+============================================ ======= ==================
+
+With the one-line quad first, the two-line quads meet an even number of
+free entries, so the loss of a single node lowers the count by one quad.
+
 4 Memories
 ==========
 
@@ -334,6 +362,23 @@ Valid bits, the slot table and the issue order are registers, so that no
 SRAM needs a second port. The Liberty views are typical only, so the
 macros carry a 10% derate, and every figure that rests on them is an
 estimate.
+
+A read costs power whether or not its word is used, so each read enable
+is asserted only under the condition in the table below. Every one of
+these conditions needs a quad in the block, so every read enable is low
+while the block is idle in window or bypass mode, that is with no quad
+held or offered and no L1 request or return outstanding.
+
+============== =========================================================
+Instance       Read enable asserted only when
+============== =========================================================
+u_set_way0/1   The issue stage takes the read port, an entry is in I1,
+               or an entry waits at I0 (insert FIFO or insert port)
+u_node         A line tag arrives (``line_valid``), or the node walk
+               goes on past a node that does not link to itself
+u_quad_lo/hi   The egress pops a quad, with its tag as the address
+u_payload      The egress pops a quad, with its tag as the address
+============== =========================================================
 
 5 Clocks, resets and modes
 ==========================

@@ -14,3 +14,6 @@ tests/lsw_tb_pkg.sv
 tests/lsw_ref_model.sv
 tests/lsw_l1_model.sv
 tests/lsw_tb.sv
+
+// Checks bound into the design
+tests/lsw_read_check.sv
