@@ -63,13 +63,16 @@ macros. It fails a run when a read enable is high while the window is
 idle in window or bypass mode, which the specification, section 4, now
 rules out. Sign-off's bench may not reach inside the design: with the
 check in the bench, the design check failed with the lines below, so
-the check stands in its own file and runs only from the simulator's
-file list.
+the check stands in its own file, which only the simulator's file list
+carries.
 
 ::
 
     fail bench/inside: 2 places where the bench reaches inside the design:
       tests/lsw_tb.sv:2108 bind fakeregfile_64x64, tests/lsw_tb.sv:2109 bind fakeregfile_128x64
+
+``make read-check`` runs the workload and exhaust runs with the check,
+and ``make signoff`` runs that target.
 
 3 Bad inputs
 ============
