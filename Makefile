@@ -135,7 +135,7 @@ include ci.mk
 # Every level from its RTL to GDS, then the sign-off command, the bank
 # first, and the project's own scripts. Each command runs even when an
 # earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan flat-timing-final \
+SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan read-check flat-timing-final \
                  check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-ir
 
 .PHONY: signoff signoff-bank signoff-top flat-timing-final
@@ -167,16 +167,77 @@ flat-timing-final: layout-bank layout-top
 # Hand-off views
 # ============================================================================
 
-HANDOFF := build/handoff
+# The views are written from the final databases as they stand, and layout
+# never runs from here. The final files are checked in the recipe rather
+# than named as prerequisites, whose rules would start layout again. A
+# missing database, or views that come from different layouts, stop the
+# target.
+HANDOFF          := build/handoff
+HANDOFF_LOGS     := $(HANDOFF)/logs
+HANDOFF_READBACK := $(HANDOFF)/readback
+HANDOFF_CORNERS  := slow typical fast
+BANK_MODES       := func shift
+TOP_MODES        := func win_off shift
+
+HANDOFF_INPUTS := $(BANK_FINAL)/lsw_bank.odb $(BANK_FINAL)/lsw_bank.gds $(BANK_VIEW_FILES) \
+                  $(TOP_FINAL)/lsw_top.odb $(TOP_FINAL)/lsw_top.gds $(TOP_VIEW_FILES)
+
+# $(call handoff_written_from,SOURCE,FILES): the stamp of each file holds
+# the present digest of SOURCE
+define handoff_written_from
+	@digest=$$(sha256sum $(1) | cut -d' ' -f1); \
+	for file in $(2); do \
+	  grep -qsx "$$digest  $(1)" $$file.inputs \
+	  || { echo "handoff: $$file was not made from the present $(1)"; exit 1; }; \
+	done
+
+endef
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,RESULTS,MORE VARIABLES): one timed
+# session of the router
+define handoff_session
+	@start=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) BANK_VIEWS=$(HANDOFF) \
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(4) $(5) \
+	  $(PNR) -exit -log $(3) handoff/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(3); echo "handoff: $(2) failed, see $(3)"; exit 1; }; \
+	printf '%-40s %4d s\n' "$(patsubst $(HANDOFF)/%,%,$(basename $(3)))" $$(( $$(date +%s) - start ))
+
+endef
 
 .PHONY: handoff
-handoff: layout-bank layout-top
-	@mkdir -p $(HANDOFF)
-	cp $(BANK_FINAL)/lsw_bank.gds $(BANK_FINAL)/lsw_bank.v $(BANK_FINAL)/lsw_bank.spef $(HANDOFF)/
-	cp $(TOP_FINAL)/lsw_top.gds $(TOP_FINAL)/lsw_top.v $(TOP_FINAL)/lsw_top.spef $(HANDOFF)/
-	cp $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
-	cp constraints/lsw_top.sdc constraints/lsw_bank.sdc upf/lsw_top.upf $(HANDOFF)/
-	@ls -l $(HANDOFF)
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -f $$file ] || { echo "handoff: $$file is missing; make layout-bank layout-top builds it"; exit 1; }; \
+	done
+	$(call handoff_written_from,$(BANK_FINAL)/lsw_bank.odb,$(BANK_FINAL)/lsw_bank.gds $(filter %.lib,$(BANK_VIEW_FILES)))
+	$(call handoff_written_from,$(TOP_FINAL)/lsw_top.odb,$(TOP_FINAL)/lsw_top.gds $(filter %.lib,$(TOP_VIEW_FILES)))
+	$(foreach view,$(BANK_VIEW_FILES),$(call handoff_written_from,$(view),$(TOP_LAYOUT)/1_floorplan.odb))
+	$(call handoff_written_from,$(BANK_FINAL)/lsw_bank.gds,$(TOP_FINAL)/lsw_top.gds)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_READBACK)
+	@date +%s > $(HANDOFF_LOGS)/start
+
+	@cp $(BANK_FINAL)/lsw_bank.gds $(TOP_FINAL)/lsw_top.gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) \
+	  upf/lsw_top.upf $(HANDOFF)/
+	@mkdir -p $(HANDOFF)/sim && cp sim/powerdown_tb.sv sim/netlist_state.py tests/cases/powerdown_storage.txt \
+	  rtl/lsw_pkg.sv $(SIM_MACRO_MODELS) $(HANDOFF)/sim/
+	$(call handoff_session,bank,views,$(HANDOFF_LOGS)/views_lsw_bank.log,$(HANDOFF),FINAL_DIR=$(BANK_FINAL))
+	$(call handoff_session,top,views,$(HANDOFF_LOGS)/views_lsw_top.log,$(HANDOFF),FINAL_DIR=$(TOP_FINAL))
+	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,sdc,$(HANDOFF_LOGS)/sdc_lsw_bank_$(mode).log,$(HANDOFF),FINAL_DIR=$(BANK_FINAL) SDC_FILE=$(BANK_SDC) SIGNOFF_MODE=$(mode)))
+	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,sdc,$(HANDOFF_LOGS)/sdc_lsw_top_$(mode).log,$(HANDOFF),FINAL_DIR=$(TOP_FINAL) SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=$(mode)))
+
+	$(foreach level,bank top,$(call handoff_session,$(level),readback_lef,$(HANDOFF_READBACK)/lef_lsw_$(level).log,$(HANDOFF_READBACK)))
+	$(foreach level,bank top,$(call handoff_session,$(level),readback_supply,$(HANDOFF_READBACK)/supply_lsw_$(level).log,$(HANDOFF_READBACK)))
+	$(call handoff_session,top,readback_liberty,$(HANDOFF_READBACK)/liberty.log,$(HANDOFF_READBACK))
+	$(foreach level,bank top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(level),readback_spef,$(HANDOFF_READBACK)/spef_lsw_$(level)_$(corner).log,$(HANDOFF_READBACK),HANDOFF_CORNER=$(corner))))
+	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,readback_sdc,$(HANDOFF_READBACK)/sdc_lsw_bank_$(mode).log,$(HANDOFF_READBACK),HANDOFF_MODE=$(mode)))
+	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,readback_sdc,$(HANDOFF_READBACK)/sdc_lsw_top_$(mode).log,$(HANDOFF_READBACK),HANDOFF_MODE=$(mode)))
+	$(call handoff_session,top,top_from_bank_lib,$(HANDOFF_READBACK)/top_from_bank_lib.log,$(HANDOFF_READBACK),SIGNOFF_RECORD=runs/signoff.csv)
+
+	@sed '/^Startpoint/,$$d' $(HANDOFF_READBACK)/top_from_bank_lib.txt
+	@echo "handoff: $$(find $(HANDOFF) -maxdepth 1 -type f | wc -l) views in $(HANDOFF)," \
+	  "$$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/start) )) s"
 
 .PHONY: all versions
 all: synth equiv $(FLOW_TARGETS)

@@ -283,6 +283,20 @@ proc is_buffer {master_name} {
   return [regexp {^(BUF|HB)} $master_name]
 }
 
+# A two-input AND whose other input is the scan enable, as at a chain's end
+proc is_enable_gate {inst through} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $through && [$iterm getNet] ne "NULL" &&
+        [port_parity [$iterm getNet] $::scan_enable 0] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -334,7 +348,7 @@ proc scan_targets {net depth} {
     set master [[$inst getMaster] getName]
     if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[is_repeater $master] && $depth < $::repeater_depth} {
+    } elseif {([is_repeater $master] || [is_enable_gate $inst $iterm]) && $depth < $::repeater_depth} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_targets [$output getNet] [expr {$depth + 1}]]

@@ -9,44 +9,59 @@ import pathlib
 import re
 import sys
 
-CELL = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-PORT = re.compile(r"^\s+output\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")
+CELL = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;$", re.S)
+PORT = re.compile(r"^output\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;$")
 MODULE = re.compile(r"^module\s+(\w+)")
-PIN = re.compile(r"^\s+\.(\w+)\((.*)\),?\s*$")
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+KEYWORDS = ("wire", "input", "output", "assign", "reg", "supply0", "supply1")
 MEMORY_WORDS = {"fakeregfile_64x64": 64, "fakeregfile_128x64": 128}
 BANKS = 4
+
+
+# Statements of one module, each joined onto one line. The layout flow's
+# netlists put the first and last pins on the cell's own lines, and in any
+# order, so pins are taken from the whole statement.
+def module_statements(path, name):
+    inside = False
+    header = False
+    text = []
+    with open(path) as netlist:
+        for line in netlist:
+            stripped = line.strip()
+            found = MODULE.match(stripped)
+            if found:
+                inside = found.group(1) == name
+                header = inside
+                text = []
+            if not inside or not stripped or stripped.startswith("//"):
+                continue
+            if stripped.startswith("endmodule"):
+                return
+            text.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            statement = " ".join(text)
+            text = []
+            if header:
+                header = False
+                continue
+            yield statement
 
 
 def read_module(path, name):
     cells = []
     outputs = []
     pins = {}
-    current = None
-    inside = False
-    with open(path) as netlist:
-        for line in netlist:
-            found = MODULE.match(line)
-            if found:
-                inside = found.group(1) == name
-                continue
-            if not inside:
-                continue
-            if line.startswith("endmodule"):
-                break
-            port = PORT.match(line)
-            if port:
-                width = 1 if port.group(1) is None else int(port.group(1)) - int(port.group(2)) + 1
-                outputs.append((port.group(3), width))
-                continue
-            cell = CELL.match(line)
-            if cell and cell.group(1) not in ("wire", "input", "output", "assign"):
-                cells.append((cell.group(1), cell.group(2)))
-                current = cell.group(2)
-                pins[current] = {}
-                continue
-            pin = PIN.match(line)
-            if pin and current is not None:
-                pins[current][pin.group(1)] = pin.group(2).strip()
+    for statement in module_statements(path, name):
+        port = PORT.match(statement)
+        if port:
+            width = 1 if port.group(1) is None else int(port.group(1)) - int(port.group(2)) + 1
+            outputs.append((port.group(3), width))
+            continue
+        cell = CELL.match(statement)
+        if cell and cell.group(1) not in KEYWORDS:
+            cells.append((cell.group(1), cell.group(2)))
+            pins[cell.group(2)] = {pin: net for pin, net in PIN.findall(cell.group(3))}
     if not cells:
         sys.exit(f"netlist_state.py: no cells of module {name} in {path}")
     return cells, outputs, pins
@@ -65,6 +80,20 @@ def is_gate(kind):
     return kind.startswith("ICG")
 
 
+def is_buffer(kind):
+    return kind.startswith("BUF") or kind.startswith("HB")
+
+
+# The net behind a chain of buffers, such as the input and hold buffers that
+# layout puts between a port and its register
+def buffered_source(net, drivers):
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        net = drivers[net]
+    return net
+
+
 # ----------------------------------------------------------------------------
 # Bank rail
 # ----------------------------------------------------------------------------
@@ -73,7 +102,8 @@ def write_bank_rail(path, cells, outputs, pins, instance_prefix):
     flops = [name for kind, name in cells if is_flop(kind)]
     gates = [name for kind, name in cells if is_gate(kind)]
     memories = [(name, MEMORY_WORDS[kind]) for kind, name in cells if kind in MEMORY_WORDS]
-    reset = [pins[name]["QN"] for name in flops if pins[name].get("D") == "rst_n"]
+    drivers = {pins[name]["Y"]: pins[name]["A"] for kind, name in cells if is_buffer(kind)}
+    reset = [pins[name]["QN"] for name in flops if buffered_source(pins[name].get("D"), drivers) == "rst_n"]
     if len(reset) != 1:
         sys.exit(f"netlist_state.py: expected one register of the bank's rst_n, found {len(reset)}")
     lines = []

@@ -9,13 +9,36 @@ POWERDOWN_SEED ?= 1
 SIM_STORAGE    := tests/cases/powerdown_storage.txt
 
 # ============================================================================
+# Netlists
+# ============================================================================
+
+# The final netlists of layout, with scan chains, clock trees, repair
+# buffers, taps and fill, are the ones that the hand-off carries.
+# SIM_STAGE=synth runs the synthesized netlists instead. A run never starts
+# a layout stage, so a missing final netlist stops it.
+SIM_STAGE ?= final
+
+ifeq ($(SIM_STAGE),final)
+SIM_TOP_NETLIST  := $(TOP_FINAL)/lsw_top.v
+SIM_BANK_NETLIST := $(BANK_FINAL)/lsw_bank.v
+else ifeq ($(SIM_STAGE),synth)
+SIM_TOP_NETLIST  := $(TOP_SYNTH_NETLIST)
+SIM_BANK_NETLIST := $(BANK_SYNTH_NETLIST)
+else
+$(error sim.mk: SIM_STAGE must be final or synth, not '$(SIM_STAGE)')
+endif
+
+SIM_RUN_DIR := $(SIM_DIR)/$(SIM_STAGE)
+
+# ============================================================================
 # Cell models
 # ============================================================================
 
 # The kit models only the RVT flavour. The LVT and SLVT cells have the same
-# functions, so their models are renamed copies made at run time.
+# functions, so their models are renamed copies made at run time. Taps and
+# fill are empty modules of the kit, copied for each flavour in the same way.
 KIT_CELL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-KIT_CELL_MODELS  := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+KIT_CELL_MODELS  := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_CELL_DIR)/empty.v
 SIM_CELL_COPIES  := $(foreach vt,L SL,$(patsubst $(KIT_CELL_DIR)/%.v,$(SIM_DIR)/cells/%_$(vt).v,$(KIT_CELL_MODELS)))
 SIM_MACRO_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 SIM_MODELS       := $(KIT_CELL_MODELS) $(SIM_CELL_COPIES) $(SIM_MACRO_MODELS)
@@ -35,19 +58,20 @@ $(SIM_DIR)/cells/%_SL.v: $(KIT_CELL_DIR)/%.v
 # $(call sim_state,DIR,TOP_NETLIST): rail forces and register lists of a top
 # netlist with the bank netlist linked under it
 define sim_state
-$(1)/gen/top_flops.svh: $(2) $(BANK_SYNTH_NETLIST) sim/netlist_state.py $(SIM_STORAGE)
+$(1)/gen/top_flops.svh: $(2) $(SIM_BANK_NETLIST) sim/netlist_state.py $(SIM_STORAGE)
 	@mkdir -p $(1)/gen
-	python3 sim/netlist_state.py --top $(2) --bank $(BANK_SYNTH_NETLIST) --storage $(SIM_STORAGE) \
-	  --out $(1)/gen > $(1)/gen.log
+	python3 sim/netlist_state.py --top $(2) --bank $(SIM_BANK_NETLIST) --storage $(SIM_STORAGE) \
+	  --out $(1)/gen > $(1)/gen.log || { cat $(1)/gen.log; exit 1; }
+	@cat $(1)/gen.log
 endef
 
-$(eval $(call sim_state,$(SIM_DIR)/net,$(TOP_SYNTH_NETLIST)))
+$(eval $(call sim_state,$(SIM_RUN_DIR),$(SIM_TOP_NETLIST)))
 
 # $(call sim_run,TOP,DIR,TOP_NETLIST,BENCH,LOG,PLUSARGS): run a bench in the
 # simulator, time-limited; any exit but 0 is left to the caller
 define sim_run
 	timeout $(SIM_TIMEOUT) $(NETSIM) $(1) $(5) $(2)/gen rtl/lsw_pkg.sv $(4) $(3) \
-	  $(BANK_SYNTH_NETLIST) $(SIM_MODELS) $(6)
+	  $(SIM_BANK_NETLIST) $(SIM_MODELS) $(6)
 endef
 
 SIM_INPUTS := $(SIM_CELL_COPIES) $(SIM_MACRO_MODELS) rtl/lsw_pkg.sv tools/netsim.sh
@@ -58,31 +82,34 @@ SIM_INPUTS := $(SIM_CELL_COPIES) $(SIM_MACRO_MODELS) rtl/lsw_pkg.sv tools/netsim
 
 .PHONY: powerdown resetx powerdown-selftest resetx-selftest sim-selftest
 
-powerdown: $(SIM_DIR)/net/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
+powerdown: $(SIM_RUN_DIR)/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
 	@start=$$(date +%s); status=0; \
-	$(call sim_run,powerdown_tb,$(SIM_DIR)/net,$(TOP_SYNTH_NETLIST),sim/powerdown_tb.sv,$(SIM_DIR)/powerdown.log,+seed=$(POWERDOWN_SEED)) || status=$$?; \
-	grep -E '^(ERROR|UNKNOWN|INFO|COUNTS)' $(SIM_DIR)/powerdown.log | head -n 40; \
+	echo "powerdown: $(SIM_TOP_NETLIST) with $(SIM_BANK_NETLIST)"; \
+	$(call sim_run,powerdown_tb,$(SIM_RUN_DIR),$(SIM_TOP_NETLIST),sim/powerdown_tb.sv,$(SIM_RUN_DIR)/powerdown.log,+seed=$(POWERDOWN_SEED)) || status=$$?; \
+	grep -E '^(ERROR|UNKNOWN|INFO|COUNTS)' $(SIM_RUN_DIR)/powerdown.log | head -n 40; \
 	echo "run time $$(( $$(date +%s) - start )) s, exit $$status"; \
-	grep -q '^POWERDOWN PASS' $(SIM_DIR)/powerdown.log && [ $$status -eq 0 ] \
-	  && grep '^POWERDOWN PASS' $(SIM_DIR)/powerdown.log \
-	  || { grep '^POWERDOWN FAIL' $(SIM_DIR)/powerdown.log || echo "POWERDOWN FAIL: no verdict"; exit 1; }
+	grep -q '^POWERDOWN PASS' $(SIM_RUN_DIR)/powerdown.log && [ $$status -eq 0 ] \
+	  && grep '^POWERDOWN PASS' $(SIM_RUN_DIR)/powerdown.log \
+	  || { grep '^POWERDOWN FAIL' $(SIM_RUN_DIR)/powerdown.log || echo "POWERDOWN FAIL: no verdict"; exit 1; }
 
-resetx: $(SIM_DIR)/net/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
+resetx: $(SIM_RUN_DIR)/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
 	@start=$$(date +%s); status=0; \
-	$(call sim_run,resetx_tb,$(SIM_DIR)/net,$(TOP_SYNTH_NETLIST),sim/resetx_tb.sv,$(SIM_DIR)/resetx.log) || status=$$?; \
-	grep -E '^(ERROR|UNKNOWN|COUNTS)' $(SIM_DIR)/resetx.log | head -n 40; \
+	echo "resetx: $(SIM_TOP_NETLIST) with $(SIM_BANK_NETLIST)"; \
+	$(call sim_run,resetx_tb,$(SIM_RUN_DIR),$(SIM_TOP_NETLIST),sim/resetx_tb.sv,$(SIM_RUN_DIR)/resetx.log) || status=$$?; \
+	grep -E '^(ERROR|UNKNOWN|COUNTS)' $(SIM_RUN_DIR)/resetx.log | head -n 40; \
 	echo "run time $$(( $$(date +%s) - start )) s, exit $$status"; \
-	grep -q '^RESETX PASS' $(SIM_DIR)/resetx.log && [ $$status -eq 0 ] \
-	  && grep '^RESETX PASS' $(SIM_DIR)/resetx.log \
-	  || { grep '^RESETX FAIL' $(SIM_DIR)/resetx.log || echo "RESETX FAIL: no verdict"; exit 1; }
+	grep -q '^RESETX PASS' $(SIM_RUN_DIR)/resetx.log && [ $$status -eq 0 ] \
+	  && grep '^RESETX PASS' $(SIM_RUN_DIR)/resetx.log \
+	  || { grep '^RESETX FAIL' $(SIM_RUN_DIR)/resetx.log || echo "RESETX FAIL: no verdict"; exit 1; }
 
 # ============================================================================
 # Self-tests on broken netlists
 # ============================================================================
 
 # Each fault is a patch of a scratch copy of the top RTL, synthesized with
-# the project's own script. A self-test passes only when its bench fails and
-# names the unknown value that the fault lets through.
+# the project's own script and linked with the bank netlist of SIM_STAGE. A
+# self-test passes only when its bench fails and names the unknown value
+# that the fault lets through.
 SIM_FAULTS := clamp_removed no_reset
 
 define sim_fault
@@ -98,7 +125,7 @@ $(SIM_DIR)/$(1)/synth/synth.v: $(SIM_DIR)/$(1)/rtl/stamp $(TOP_SDC) $(SYNTH_INPU
 	  "files=$(addprefix $(SIM_DIR)/$(1)/rtl/,$(notdir $(TOP_RTL)))" blackboxes=lsw_bank \
 	  > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
 
-$(eval $(call sim_state,$(SIM_DIR)/$(1),$(SIM_DIR)/$(1)/synth/synth.v))
+$(eval $(call sim_state,$(SIM_DIR)/$(1)/$(SIM_STAGE),$(SIM_DIR)/$(1)/synth/synth.v))
 endef
 
 $(foreach fault,$(SIM_FAULTS),$(eval $(call sim_fault,$(fault))))
@@ -114,12 +141,35 @@ define expect_failure
 	fi
 endef
 
-powerdown-selftest: $(SIM_DIR)/clamp_removed/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
-	-@$(call sim_run,powerdown_tb,$(SIM_DIR)/clamp_removed,$(SIM_DIR)/clamp_removed/synth/synth.v,sim/powerdown_tb.sv,$(SIM_DIR)/clamp_removed/powerdown.log,+seed=$(POWERDOWN_SEED))
-	$(call expect_failure,$(SIM_DIR)/clamp_removed/powerdown.log,POWERDOWN,^UNKNOWN .*always-on register)
+SIM_CLAMP_DIR := $(SIM_DIR)/clamp_removed/$(SIM_STAGE)
+SIM_RESET_DIR := $(SIM_DIR)/no_reset/$(SIM_STAGE)
 
-resetx-selftest: $(SIM_DIR)/no_reset/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
-	-@$(call sim_run,resetx_tb,$(SIM_DIR)/no_reset,$(SIM_DIR)/no_reset/synth/synth.v,sim/resetx_tb.sv,$(SIM_DIR)/no_reset/resetx.log)
-	$(call expect_failure,$(SIM_DIR)/no_reset/resetx.log,RESETX,^ERROR .*win_off_ok)
+powerdown-selftest: $(SIM_CLAMP_DIR)/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
+	-@$(call sim_run,powerdown_tb,$(SIM_CLAMP_DIR),$(SIM_DIR)/clamp_removed/synth/synth.v,sim/powerdown_tb.sv,$(SIM_CLAMP_DIR)/powerdown.log,+seed=$(POWERDOWN_SEED))
+	$(call expect_failure,$(SIM_CLAMP_DIR)/powerdown.log,POWERDOWN,^UNKNOWN .*always-on register)
+
+resetx-selftest: $(SIM_RESET_DIR)/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
+	-@$(call sim_run,resetx_tb,$(SIM_RESET_DIR),$(SIM_DIR)/no_reset/synth/synth.v,sim/resetx_tb.sv,$(SIM_RESET_DIR)/resetx.log)
+	$(call expect_failure,$(SIM_RESET_DIR)/resetx.log,RESETX,^ERROR .*win_off_ok)
 
 sim-selftest: powerdown-selftest resetx-selftest
+
+# ============================================================================
+# Register file read enables
+# ============================================================================
+
+# The read-enable check is bound into the register files, which sign-off's
+# bench may not do, so it runs here on the RTL with the simulator's file
+# list.
+READ_CHECK_RUNS := workload exhaust
+
+.PHONY: read-check
+read-check: tests/bench.f tests/lsw_read_check.sv
+	@mkdir -p $(SIM_DIR)/read_check; failed=; \
+	for run in $(READ_CHECK_RUNS); do \
+	  log=$(SIM_DIR)/read_check/$$run.log; \
+	  timeout $(SIM_TIMEOUT) $(SIM) -f tests/bench.f --top lsw_tb +test=$$run > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "read check $$run: pass"; \
+	  else grep -m 3 -E 'read enabled|BENCH FAIL' $$log; echo "read check $$run: FAIL"; failed=1; fi; \
+	done; \
+	[ -z "$$failed" ]

@@ -34,7 +34,9 @@ set tap_pitch          25.0
 # there.
 set pin_layers         {M5 M3}
 set pin_layers_spare   {}
-set routing_layers     M1-M6
+# The router reaches the cells' M1 pins with vias and runs no wire on M1,
+# as at the top, where a wire along an M1 pin broke V0.M1.AUX.3.
+set routing_layers     M2-M6
 set signal_layers      M2-M6
 set clock_layers       M4-M6
 

@@ -113,16 +113,24 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# A constant driver left on a scan output by synthesis goes. The port's own
-# buffer, where it has one, then joins the last flop to the port, else a new
-# buffer at the port does.
-proc drive_scan_out {block port_name from_net buffer_master} {
+# A constant driver left on a scan output by synthesis goes. The last flop
+# reaches the port through an AND with the scan enable, so that the port
+# stays low outside shift: the chain's flops have no reset, and an unknown
+# state would show at the block's outputs after power-up. The port's own
+# buffer, where it has one, follows the gate.
+proc drive_scan_out {block port_name from_net gate_master enable_net} {
   set port [$block findBTerm $port_name]
   set net  [$port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $port_name]
     $port connect $net
   }
+  set stem  [port_stem $port_name]
+  set gate  [odb::dbInst_create $block $gate_master ${stem}_gate]
+  set gated [odb::dbNet_create $block ${stem}_gated]
+  [$gate findITerm A] connect $from_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gated
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -132,22 +140,24 @@ proc drive_scan_out {block port_name from_net buffer_master} {
       set input [$driver findITerm A]
       set tie_net [$input getNet]
       $input disconnect
-      $input connect $from_net
+      $input connect $gated
       if {$tie_net ne "NULL"} {
         remove_unused_ties $tie_net
       }
-      return $driver
+      $gate setLocation {*}[$driver getLocation]
+      $gate setPlacementStatus PLACED
+      return $gate
     }
     $iterm disconnect
     if {[regexp {^TIE} [[$driver getMaster] getName]]} {
       remove_if_unused $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master [port_stem $port_name]_buffer]
-  [$buffer findITerm A] connect $from_net
-  [$buffer findITerm Y] connect $net
-  place_at_port $buffer $port
-  return $buffer
+  [$gate findITerm Y] disconnect
+  odb::dbNet_destroy $gated
+  [$gate findITerm Y] connect $net
+  place_at_port $gate $port
+  return $gate
 }
 
 # scan_in[3] gives scan_in_3. A name that ends in a bit index would be read
@@ -230,6 +240,8 @@ proc stitch_scan_chains {chain_count port_offset} {
   global scan_in_port scan_out_port
   set block  [ord::get_db_block]
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set gate   [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set enable [[$block findBTerm $::scan_enable_port] getNet]
   set flops  [scan_flops $block]
   set domains [scan_domains $flops]
   set shares  [share_chains $domains $chain_count]
@@ -259,7 +271,7 @@ proc stitch_scan_chains {chain_count port_offset} {
         $scan_input connect $net
         set net [output_net $block $inst QN]
       }
-      drive_scan_out $block ${scan_out_port}\[$chain\] $net $buffer
+      drive_scan_out $block ${scan_out_port}\[$chain\] $net $gate $enable
       lappend lengths [list $chain $domain [llength $order]]
       incr chain
     }

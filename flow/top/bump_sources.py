@@ -4,17 +4,17 @@
 
 # Usage: python3 flow/top/bump_sources.py DEF TOML
 #
-# Each bump is a pin of its net on M9, in two pieces on its strap under the
-# 16 um pad. Three points along each piece give six feed points a pad. The
-# block between the marker comment and the next ruled line of the TOML is
-# written anew.
+# Each bump is a pin of its net on M9, one piece on each of the two straps
+# of its net under the 16 um pad. Eight points along each piece, one every
+# 2 um, give sixteen feed points a pad. The block between the marker comment
+# and the next ruled line of the TOML is written anew.
 
 import re
 import sys
 
 NETS = ("VDD", "VDD_WIN", "VSS")
 LAYER = "M9"
-SHARES = (1 / 6, 1 / 2, 5 / 6)
+SHARES = tuple((index + 0.5) / 8 for index in range(8))
 MARKER = "# Feed points at the bumps, written by flow/top/bump_sources.py"
 
 def_file, toml_file = sys.argv[1:3]

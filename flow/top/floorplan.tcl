@@ -198,6 +198,48 @@ foreach inst $srams {
   create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $sram_pin_keepout}] $y1]
 }
 
+# The grid's M5 straps stop short of each bank's pin edge, so the rails of
+# the rows there meet no strap. Those rows end at the bank's sides. Cells in
+# them drew their ground along 100 um of rail and dropped 30% at sign-off.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pin_band   [expr {round(($bank_pin_clearance + 2 * $row_height) * $dbu)}]
+set halo       [expr {round($macro_halo * $dbu)}]
+set cut        0
+foreach inst $banks {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set band_y0 [$box yMax]
+    set band_y1 [expr {$band_y0 + $pin_band}]
+  } else {
+    set band_y1 [$box yMin]
+    set band_y0 [expr {$band_y1 - $pin_band}]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $band_y0 || [$row_box yMin] >= $band_y1 ||
+        [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set site      [$row getSite]
+    set site_x    [$site getWidth]
+    set name      [$row getName]
+    set orient    [$row getOrient]
+    set row_y     [$row_box yMin]
+    set pieces    [list [$row_box xMin] [expr {[$box xMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [$row_box xMax]]
+    odb::dbRow_destroy $row
+    foreach {x0 x1} $pieces {
+      set x0    [expr {[$row_box xMin] + (($x0 - [$row_box xMin] + $site_x - 1) / $site_x) * $site_x}]
+      set sites [expr {($x1 - $x0) / $site_x}]
+      if {$sites >= 10} {
+        odb::dbRow_create $block ${name}_$x0 $site $x0 $row_y $orient HORIZONTAL $sites $site_x
+      }
+    }
+    incr cut
+  }
+}
+puts "rows cut at the banks' pin edges: $cut"
+
 place_row_taps $tap_master $tap_pitch
 
 # -----------------------------------------------------------------------------

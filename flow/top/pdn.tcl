@@ -59,9 +59,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 # -----------------------------------------------------------------------------
 
 # Rows and columns run out from the middle of the spine and of the centre
-# channel, so that their crossing is a VDD bump and no pair of straps falls
-# on a bank's edge. Nets alternate along rows and columns, and a power bump
-# over a bank is a window bump.
+# channel, so that no pair of straps falls on a bank's edge. Nets alternate
+# along rows and columns, and a power bump over a bank is a window bump. The
+# crossing of the middle row and column is a ground bump: the spine then
+# holds four VDD bumps, one of them over the east memories and the L1 port,
+# which draw 26 of the top's 63 mW. In the other phase that end lay 40 um
+# from its nearest VDD bump and dropped 25%.
 set die        [$block getDieArea]
 set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -118,7 +121,7 @@ for {set row 0} {$row < [llength $bump_y]} {incr row} {
   for {set column 0} {$column < $column_count} {incr column} {
     set x [lindex $bump_x $column]
     set y [lindex $bump_y $row]
-    if {($row - $middle_row + $column - $middle_column) % 2 == 0} {
+    if {($row - $middle_row + $column - $middle_column) % 2 != 0} {
       set net [expr {[over_bank $x $y] ? $window_net : $power_net}]
     } else {
       set net $ground_net
@@ -135,16 +138,16 @@ puts [format "bumps: %d columns at x %.2f + %.0f k, %d rows at y %.2f + %.0f k; 
 # Offset of the centre of a pair's first strap from an area's start, so that
 # the pair straddles the bump line at position line
 proc pair_offset {start line} {
-  global top_strap_width top_strap_gap bump_pitch
+  global top_strap_width top_strap_gap top_strap_pitch
   set first [expr {$line - ($top_strap_gap + $top_strap_width) / 2.0}]
-  set offset [expr {fmod($first - $start, $bump_pitch)}]
+  set offset [expr {fmod($first - $start, $top_strap_pitch)}]
   if {$offset < 0} {
-    set offset [expr {$offset + $bump_pitch}]
+    set offset [expr {$offset + $top_strap_pitch}]
   }
   return $offset
 }
 
-set top_pair [list -width $top_strap_width -spacing $top_strap_gap -pitch $bump_pitch]
+set top_pair [list -width $top_strap_width -spacing $top_strap_gap -pitch $top_strap_pitch]
 
 # -----------------------------------------------------------------------------
 # Core grid, VDD
@@ -177,12 +180,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Memory grid
 # -----------------------------------------------------------------------------
 
-# The memories' M4 rails run east-west. M5 straps across them meet the M6
-# straps of the core grid, as in the bank.
+# The memories' M4 rails run east-west. M5 straps across them meet M6 and M7
+# straps of their own, which reach the M8 mesh above.
 define_pdn_grid -name srams -macro -cells {fakeregfile_.*} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid srams -layer M5 {*}[dict_options $sram_m5_strap] -nets $core_nets
+add_pdn_stripe -grid srams -layer M6 {*}[dict_options $sram_m6_strap] -nets $core_nets
+add_pdn_stripe -grid srams -layer M7 {*}[dict_options $sram_m7_strap] -nets $core_nets
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid srams -layers {M7 M8}
 
 # -----------------------------------------------------------------------------
 # Bank grids, VDD_WIN
@@ -211,36 +218,47 @@ foreach inst $banks {
 # Bump pins
 # -----------------------------------------------------------------------------
 
-# Each bump becomes a pin of its net on M9, on its own strap under the pad,
-# above and below the M8 pair so as to leave room for the vias there. A power
-# or window strap is the first of its pair.
-proc add_bump_pins {nets} {
-  global results_dir block dbu top_strap_gap top_strap_width bump_pad die_height ground_net window_net
-  set m9 [[ord::get_db_tech] findLayer M9]
+# Each bump becomes a pin of its net on M9, on the two straps of its net
+# under the pad: the one of the pair that straddles the bump's column and the
+# one of the next pair. A pin piece covers exactly the strap beneath it, so a
+# VDD pin stops where a bank's window strap takes over the line, and a window
+# pin at its bank's edge.
+proc add_bump_pins {} {
+  global results_dir block dbu top_strap_gap top_strap_width top_strap_pitch bump_pad \
+    ground_net m9
   set offset [expr {($top_strap_gap + $top_strap_width) / 2.0}]
-  set band   [expr {$top_strap_gap / 2.0 + $top_strap_width + 0.5}]
   set count  0
   set in [open $results_dir/bumps.csv]
   gets $in
   while {[gets $in line] >= 0} {
     lassign [split $line ,] name net_name x y
-    if {$net_name ni $nets} {
-      continue
+    if {$net_name eq $ground_net} {
+      set centres [list [expr {$x + $offset}] [expr {$x + $offset - $top_strap_pitch}]]
+    } else {
+      set centres [list [expr {$x - $offset}] [expr {$x - $offset + $top_strap_pitch}]]
     }
-    set centre [expr {$net_name eq $ground_net ? $x + $offset : $x - $offset}]
-    # A window bump's straps end at its bank's edge, and so does its pin.
-    set low_limit  0.0
-    set high_limit $die_height
-    if {$net_name eq $window_net} {
-      foreach inst $::banks {
-        set box [$inst getBBox]
-        if {$y > [microns [$box yMin]] && $y < [microns [$box yMax]]} {
-          set low_limit  [microns [$box yMin]]
-          set high_limit [microns [$box yMax]]
+    set low  [expr {round(($y - $bump_pad / 2.0) * $dbu)}]
+    set high [expr {round(($y + $bump_pad / 2.0) * $dbu)}]
+    set net  [$block findNet $net_name]
+    set pieces {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m9} {
+          continue
+        }
+        foreach centre $centres {
+          set centre [expr {round($centre * $dbu)}]
+          if {[$box xMin] < $centre && [$box xMax] > $centre &&
+              [$box yMin] < $high && [$box yMax] > $low} {
+            lappend pieces [list [$box xMin] [expr {max($low, [$box yMin])}] \
+              [$box xMax] [expr {min($high, [$box yMax])}]]
+          }
         }
       }
     }
-    set net  [$block findNet $net_name]
+    if {[llength $pieces] == 0} {
+      error "bump $name of $net_name at $x $y meets no strap of its net"
+    }
     set port [$block findBTerm $net_name]
     if {$port eq "NULL"} {
       set port [odb::dbBTerm_create $net $net_name]
@@ -249,27 +267,78 @@ proc add_bump_pins {nets} {
       $port setSpecial
     }
     set pin [odb::dbBPin_create $port]
-    set x0 [expr {round(($centre - $top_strap_width / 2.0) * $dbu)}]
-    set x1 [expr {round(($centre + $top_strap_width / 2.0) * $dbu)}]
-    foreach {low high} [list [expr {$y - $bump_pad / 2.0}] [expr {$y - $band}] \
-                             [expr {$y + $band}] [expr {$y + $bump_pad / 2.0}]] {
-      set low  [expr {max($low, $low_limit)}]
-      set high [expr {min($high, $high_limit)}]
-      if {$high > $low} {
-        odb::dbBox_create $pin $m9 $x0 [expr {round($low * $dbu)}] $x1 [expr {round($high * $dbu)}]
-      }
+    foreach piece $pieces {
+      odb::dbBox_create $pin $m9 {*}$piece
     }
     $pin setPlacementStatus FIRM
     incr count
   }
   close $in
-  puts "bump pins: $count on M9 for [join $nets {, }]"
+  puts "bump pins: $count on M9"
 }
 
-# Pins of the two power nets go in ahead of the grid, so that each bank's
-# window grid is fed by its own bumps and stays apart from the core grid.
-# The ground pins follow the grid, whose islands are then joined in metal.
-add_bump_pins [list $power_net $window_net]
+# -----------------------------------------------------------------------------
+# Window lanes
+# -----------------------------------------------------------------------------
+
+# The core grid and the bank grids lay their M8 and M9 pairs on one pattern,
+# so a power strap of a bank grid runs on in line with a VDD strap of the core
+# grid. A few of those lanes carry the window rail instead, across the spine
+# on M9 between the banks of a column and across the centre channel on M8
+# between the banks of a row, so that the four window grids form one net.
+# Obstructions keep the core grid out of the lanes, and the window straps are
+# drawn there once the grid is built.
+proc window_lane {line} {
+  global bump_pitch top_strap_gap top_strap_width
+  return [expr {$line + $bump_pitch / 2.0 - ($top_strap_gap + $top_strap_width) / 2.0}]
+}
+
+set lanes {}
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set lane_half [expr {round($top_strap_width / 4.0 * $dbu)}]
+
+foreach line $bump_x {
+  set x [window_lane $line]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "MX" && $x - $top_strap_width > [microns [$box xMin]] &&
+        $x + $top_strap_width < [microns [$box xMax]]} {
+      lappend lanes [list M9 $x]
+    }
+  }
+}
+foreach line $bump_y {
+  set y [window_lane $line]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $die_width / 2.0 && $y - $top_strap_width > [microns [$box yMin]] &&
+        $y + $top_strap_width < [microns [$box yMax]]} {
+      lappend lanes [list M8 $y]
+    }
+  }
+}
+set lanes [lsort -unique $lanes]
+
+set lane_stops {}
+foreach lane $lanes {
+  lassign $lane layer_name position
+  set centre [expr {round($position * $dbu)}]
+  if {$layer_name eq "M9"} {
+    lappend lane_stops [odb::dbObstruction_create $block $m9 \
+      [expr {$centre - $lane_half}] [expr {round($spine_y0 * $dbu)}] \
+      [expr {$centre + $lane_half}] [expr {round($spine_y1 * $dbu)}]]
+  } else {
+    lappend lane_stops [odb::dbObstruction_create $block $m8 \
+      [expr {round($centre_x0 * $dbu)}] [expr {$centre - $lane_half}] \
+      [expr {round($centre_x1 * $dbu)}] [expr {$centre + $lane_half}]]
+  }
+}
+puts "window lanes: [llength $lanes], at [join [lmap lane $lanes {format %s:%.3f {*}$lane}] {, }]"
+
+# -----------------------------------------------------------------------------
+# Grid
+# -----------------------------------------------------------------------------
 
 # The core's M5 straps stop short of the banks' pin edges. A strap over a
 # bank pin's track left the pin no way out but a via up to M6 inside the
@@ -290,13 +359,85 @@ foreach inst $banks {
   lappend strap_stops [odb::dbObstruction_create $block $m5 [$box xMin] $y0 [$box xMax] $y1]
 }
 
+# No M7 strap runs into the narrow gap between a bank and the core's edge,
+# where it would end unconnected.
+set m7   [[ord::get_db_tech] findLayer M7]
+set core [$block getCoreArea]
+foreach inst $banks {
+  set box [$inst getBBox]
+  foreach {y0 y1} [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+    if {$y1 > $y0 && $y1 - $y0 < round(2.0 * $dbu)} {
+      lappend strap_stops [odb::dbObstruction_create $block $m7 [$box xMin] $y0 [$box xMax] $y1]
+    }
+  }
+}
+
+# Nor do they cross a memory's pin keep-out, whose M4 pins the router
+# reaches only from M5. A strap pair over them left a column of overflow.
+foreach inst $srams {
+  set box  [$inst getBBox]
+  set edge [expr {[$box xMax] + round($sram_pin_keepout * $dbu)}]
+  lappend strap_stops [odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] $edge [$box yMax]]
+}
+
 # Untrimmed, the core straps run on through the spine and the channels to
 # the banks' edges, under every bump.
 pdngen -skip_trim -failed_via_report $report_dir/2_pdn.failed_vias.rpt
 
-foreach obstruction $strap_stops {
+foreach obstruction [concat $strap_stops $lane_stops] {
   odb::dbObstruction_destroy $obstruction
 }
+
+# The grid's channel repair draws thin straps on M8 and M9 in the narrow
+# channels between the banks and the core's edge, a VDD and a VSS one closer
+# than the 1 um that the deck asks of long shapes there. They go, with their
+# vias. The cells of those channels draw their supply through M7 and below.
+proc remove_thin_straps {layer_names min_width min_length} {
+  global block dbu
+  set removed 0
+  foreach net_name [list $::power_net $::window_net $::ground_net] {
+    set thin {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $layer_names} {
+          continue
+        }
+        set width  [expr {min([$box getDX], [$box getDY])}]
+        set length [expr {max([$box getDX], [$box getDY])}]
+        if {$width < $min_width * $dbu && $length > $min_length * $dbu} {
+          lappend thin $box
+        }
+      }
+    }
+    foreach strap $thin {
+      set layer [$strap getTechLayer]
+      set x0 [$strap xMin]
+      set y0 [$strap yMin]
+      set x1 [$strap xMax]
+      set y1 [$strap yMax]
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [$box xMin] >= $x1 || [$box xMax] <= $x0 ||
+              [$box yMin] >= $y1 || [$box yMax] <= $y0} {
+            continue
+          }
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+      odb::dbSBox_destroy $strap
+      incr removed
+    }
+  }
+  puts "thin straps removed: $removed on [join $layer_names {, }]"
+}
+
+remove_thin_straps {M8 M9} 1.0 $bump_pad
 
 # -----------------------------------------------------------------------------
 # Ground bridges
@@ -305,37 +446,55 @@ foreach obstruction $strap_stops {
 # The core grid stops a spacing short of each bank's grid, which leaves the
 # shared ground in five pieces. Where a ground strap of one grid ends in line
 # with one of the other, the gap is filled on the same layer.
-proc bridge_ground_gaps {net_name layers max_gap} {
+# Whether a strap's centre lies within 0.1 um of one of the tracks
+proc on_track {centre tracks} {
+  foreach track $tracks {
+    if {abs($centre - $track) <= 0.1 * $::dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc bridge_gaps {net_name layers max_gap proud {tracks {}}} {
   global block dbu
   set net  [$block findNet $net_name]
-  set gap  [expr {round($max_gap * $dbu)}]
-  set wire [odb::dbSWire_create $net ROUTED]
+  set gap   [expr {round($max_gap * $dbu)}]
+  set proud [expr {round($proud * $dbu)}]
+  set wire  [odb::dbSWire_create $net ROUTED]
   set bridges 0
   foreach layer_name $layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    set boxes {}
+    # Straps by track, the centre to 10 nm, since the grids round their
+    # pitch apart by a few nanometres
+    set by_track [dict create]
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $layer} {
           if {$vertical} {
-            lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            set item [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
           } else {
-            lappend boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            set item [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
           }
+          set track [expr {round(([lindex $item 0] + [lindex $item 1]) / 20.0)}]
+          dict lappend by_track $track $item
         }
       }
     }
-    # Sorted by track, then along it; neighbours on one track are in line
-    set boxes [lsort -integer -index 2 $boxes]
-    set boxes [lsort -integer -index 0 [lsort -integer -index 1 $boxes]]
-    foreach this [lrange $boxes 0 end-1] next [lrange $boxes 1 end] {
-      lassign $this low high start end
-      lassign $next next_low next_high next_start
-      if {$low != $next_low || $high != $next_high} {
+    dict for {track boxes} $by_track {
+      if {[llength $tracks] > 0 && ![on_track [expr {$track * 10}] $tracks]} {
         continue
       }
-      if {$next_start > $end && $next_start - $end <= $gap} {
+      set boxes [lsort -integer -index 2 $boxes]
+      foreach this [lrange $boxes 0 end-1] next [lrange $boxes 1 end] {
+        lassign $this low high start end
+        lassign $next next_low next_high next_start
+        if {$next_start <= $end || $next_start - $end > $gap} {
+          continue
+        }
+        set low  [expr {min($low, $next_low) - $proud}]
+        set high [expr {max($high, $next_high) + $proud}]
         if {$vertical} {
           odb::dbSBox_create $wire $layer $low $end $high $next_start STRIPE
         } else {
@@ -345,119 +504,29 @@ proc bridge_ground_gaps {net_name layers max_gap} {
       }
     }
   }
-  puts "ground bridges: $bridges on [join $layers {, }]"
+  puts "bridges of $net_name: $bridges on [join $layers {, }]"
+  return $bridges
 }
 
-bridge_ground_gaps $ground_net {M8 M9} 1.5
+# A ground bridge stands 0.1 um proud of both straps, since the core's
+# straps and a bank's lie a few nanometres apart, and so small a step breaks
+# the minimum step rule.
+bridge_gaps $ground_net {M8 M9} 1.5 0.1
 
-# -----------------------------------------------------------------------------
-# Window bridges
-# -----------------------------------------------------------------------------
-
-# Each bank's window grid would be an island of its own. Straps midway
-# between the bump lines join them: on M9 across the spine, from the last
-# window strap on M8 of a north bank to the first of the south bank below,
-# and on M8 across the centre channel between the M9 window straps of the
-# two banks of a row. Midway, they meet no strap of the other grids on their
-# own layer.
-proc strap_boxes {net_name layer_name inst} {
-  global block
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set frame [$inst getBBox]
-  set boxes {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $layer} {
-        continue
-      }
-      if {[$box xMin] >= [$frame xMin] && [$box xMax] <= [$frame xMax] &&
-          [$box yMin] >= [$frame yMin] && [$box yMax] <= [$frame yMax]} {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $boxes
+# In a window lane, the gap between the window straps of two banks is as
+# wide as the spine or the centre channel.
+set window_gap  [expr {max($spine_y1 - $spine_y0, $centre_x1 - $centre_x0) + 2.0}]
+set lane_tracks [lmap lane $lanes {expr {round([lindex $lane 1] * $dbu)}}]
+# The window straps of two banks in a lane lie exactly in line, and the
+# lane keeps to the 2 um width limit of M8 and M9.
+set bridged     [bridge_gaps $window_net {M8 M9} $window_gap 0.0 $lane_tracks]
+if {$bridged != [llength $lanes]} {
+  error "window lanes: [llength $lanes] planned, $bridged bridged"
 }
 
-# Via of the grid between two layers, taken from the ground net
-proc grid_via {prefix} {
-  global block ground_net
-  foreach swire [[$block findNet $ground_net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] ne "NULL" &&
-          [string match $prefix* [[$box getBlockVia] getName]]} {
-        return [$box getBlockVia]
-      }
-    }
-  }
-  error "no $prefix via in the grid"
-}
-
-# Bridge positions midway between bump lines, within the span low..high
-proc midway_lines {lines low high} {
-  global bump_pitch top_strap_width
-  set found {}
-  foreach line $lines {
-    set middle [expr {$line + $bump_pitch / 2.0}]
-    if {$middle - $top_strap_width > $low && $middle + $top_strap_width < $high} {
-      lappend found $middle
-    }
-  }
-  return $found
-}
-
-proc bridge_window_islands {} {
-  global block dbu banks window_net bump_x bump_y top_strap_width
-  set net   [$block findNet $window_net]
-  set wire  [odb::dbSWire_create $net ROUTED]
-  set m8    [[ord::get_db_tech] findLayer M8]
-  set m9    [[ord::get_db_tech] findLayer M9]
-  set via   [grid_via via8_9]
-  set half  [expr {round($top_strap_width / 2.0 * $dbu)}]
-  set count 0
-  set placed {}
-  foreach inst $banks {
-    lappend placed [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
-  }
-  set placed [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $placed]]
-  lassign [lmap item $placed {lindex $item 2}] north_west north_east south_west south_east
-
-  # Across the spine on M9
-  foreach north [list $north_west $north_east] south [list $south_west $south_east] {
-    set north_strap [lindex [lsort -integer -index 1 [strap_boxes $window_net M8 $north]] 0]
-    set south_strap [lindex [lsort -integer -index 1 [strap_boxes $window_net M8 $south]] end]
-    set frame [$north getBBox]
-    foreach x [midway_lines $bump_x [microns [$frame xMin]] [microns [$frame xMax]]] {
-      set x [expr {round($x * $dbu)}]
-      odb::dbSBox_create $wire $m9 [expr {$x - $half}] [lindex $south_strap 1] \
-        [expr {$x + $half}] [lindex $north_strap 3] STRIPE
-      foreach strap [list $south_strap $north_strap] {
-        odb::dbSBox_create $wire $via $x [expr {([lindex $strap 1] + [lindex $strap 3]) / 2}] STRIPE
-      }
-      incr count
-    }
-  }
-
-  # Across the centre channel on M8
-  foreach west [list $north_west $south_west] east [list $north_east $south_east] {
-    set west_strap [lindex [lsort -integer -index 0 [strap_boxes $window_net M9 $west]] end]
-    set east_strap [lindex [lsort -integer -index 0 [strap_boxes $window_net M9 $east]] 0]
-    set frame [$west getBBox]
-    foreach y [midway_lines $bump_y [microns [$frame yMin]] [microns [$frame yMax]]] {
-      set y [expr {round($y * $dbu)}]
-      odb::dbSBox_create $wire $m8 [lindex $west_strap 0] [expr {$y - $half}] \
-        [lindex $east_strap 2] [expr {$y + $half}] STRIPE
-      foreach strap [list $west_strap $east_strap] {
-        odb::dbSBox_create $wire $via [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}] $y STRIPE
-      }
-      incr count
-    }
-  }
-  puts "window bridges: $count joining the grids of [llength $banks] banks"
-}
-
-bridge_window_islands
-add_bump_pins [list $ground_net]
+# The pins go in last. Made ahead of the grid, they kept the rebuild that
+# follows the grid's first check from placing its straps.
+add_bump_pins
 
 # -----------------------------------------------------------------------------
 # Checks

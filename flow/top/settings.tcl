@@ -67,20 +67,29 @@ set power_net        VDD
 set window_net       VDD_WIN
 set ground_net       VSS
 set rail_width       0.018
-# The spine's M5 and M6 carry the banks' pin wires, so their straps stand
-# twice as far apart as in the bank.
-set m5_strap         {width 0.12  spacing 0.072 pitch 10.8 offset 0.3}
-set m6_strap         {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set m7_strap         {width 0.544 spacing 0.8   pitch 10.8 offset 2.0}
+# M5 and M6 straps at the bank's pitch. At twice that, which left the
+# spine's M5 to the banks' pin wires, the rails, the vias from M2 to M6 and
+# the M5 straps made two thirds of a 20 mV drop.
+set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+# Narrower M7 straps at half the pitch take the same share of M7 and halve
+# the M6 run to each.
+set m7_strap         {width 0.288 spacing 0.4   pitch 5.4  offset 2.0}
 set sram_m5_strap    {width 0.12  spacing 0.42  pitch 1.08 offset 0.3}
+# Each memory draws about 8.6 mW through its M4 rails. M6 and M7 straps over
+# it carry that to the M8 mesh, which the core's 10.8 um pitch did not.
+set sram_m6_strap    {width 0.288 spacing 1.332 pitch 3.24 offset 0.513}
+set sram_m7_strap    {width 0.544 spacing 1.616 pitch 4.32 offset 0.5}
 # The core's M5 straps end this far from each bank's pin edge, so that pins
 # beneath them can leave the bank on M5
 set bank_pin_clearance 1.08
 set bump_pitch       40.0
 set bump_pad         16.0
-# Pair of straps on M8 and on M9 under each bump row and column
-set top_strap_width  1.6
-set top_strap_gap    2.4
+# Six pairs of straps a bump pitch on M8 and on M9, one pair straddling each
+# bump row and column. The deck allows straps of 2 um at most on these layers.
+set top_strap_width  2.0
+set top_strap_gap    1.333
+set top_strap_pitch  [expr {$bump_pitch / 6.0}]
 set m6_m7_cut_pitch  0.078
 set m8_m9_cut_pitch  0.114
 
