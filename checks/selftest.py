@@ -33,7 +33,7 @@ def ir(bank, top):
             [sys.executable, "checks/ir_split.py", f"{CASES}/{bank}", f"{CASES}/{top}"], {})
 
 
-# Each case with the exact set of items that must fail; an empty set must pass
+# Each case with the exact set of items that must fail, or none to pass
 TABLE = [
     (floorplan("bank", "good"), set()),
     (floorplan("bank", "utilisation"), {"utilisation"}),

@@ -59,10 +59,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every bank port is registered on both sides. The top's share of a crossing
-# is at most 270 ps: 50 ps from its register, 150 ps of wire to the farthest
-# bank pin, 20 ps in the clamp gate and 50 ps in two repeaters. A budget of
-# 600 ps outside the bank covers that with 330 ps to spare, and leaves the
-# bank 400 ps less the uncertainty to reach or leave its port registers.
+# is at most 270 ps, from its register, the wire to the farthest bank pin,
+# the clamp gate and two repeaters. A budget of 600 ps outside the bank
+# covers that with 330 ps to spare, and leaves the bank 400 ps less the
+# uncertainty to reach or leave its port registers.
 set budget 600
 
 # Reset, from a top register

@@ -6,7 +6,7 @@ Allspice-LSW physical checks
 =======
 
 The placed layouts of ``lsw_bank`` and ``lsw_top`` are held to the
-floorplan, scan, threshold-voltage and IR-drop targets that the
+floorplan, scan, threshold-voltage (Vt) and IR-drop targets that the
 sign-off command does not measure. Each check reads the files that the
 layout flow and sign-off leave under ``build/``, prints one line per
 item with the measured value and its limit, and ends with PASS or FAIL.
@@ -30,7 +30,7 @@ Signal layers                Bank M6, top M7 at most           Requirements, sig
 Supply layers                Bank M6 at most, top M8 and M9    Requirements, sign-off limits
 Top outline                  Width over height 1.4 to 1.6      Requirements (about 3:2)
 Top channels                 At most 12 um                     Requirements, design review, finding R9
-SLVT cells                   At most 28 % of standard cells    Requirements
+Super-low-Vt (SLVT) cells    At most 28 % of standard cells    Requirements
 IR drop, bank plus top       At most 2.4 % of the supply       Requirements, sign-off limits
 ============================ ================================= ==========================================
 
@@ -48,9 +48,10 @@ own, without the flow's setup.
 
 Utilization is the area of the standard cells, taps included and fill
 excluded, plus the macro area, over the core area (the bounding box of
-the rows). The bank must lie within 2 points of 48 %, because its outline
-is derived from the synthesized area at 48 % and placement repair adds a
-few percent of buffers. The settings' target utilization must be 48 %.
+the rows). The bank must lie within the tolerance of section 1, because
+its outline is derived from the synthesized area at the target
+utilization and placement repair adds a few percent of buffers. The
+settings' target utilization must equal the required one.
 The standard-cell utilization of the core left after the macros and
 their halos is reported beside it, without a limit. The top's figures
 are reported only.
@@ -109,7 +110,7 @@ that ends elsewhere, branches or loops is counted as broken. The bank's
 chains are 0 to 3 and the top's own chains 16 to 23, and the settings
 must name the same count and first index.
 
-The longest chain must hold at most 1,300 flip-flops. The bank's 5,103
+The longest chain must stay within the limit of section 1. The bank's
 flip-flops (specification, section 3.4) give 1,276 a chain, and the
 top's 7,060 over seven ``clk`` chains give about 1,000, so the limit
 leaves 2 % above the balanced bank chain. Every scan flip-flop must lie
@@ -123,18 +124,18 @@ buffers or pairs of inverters.
 
 The highest signal layer is taken over the settings' signal, clock and
 routing layers, the signal pins and any routed signal wires in the DEF.
-It must be at most M6 in the bank and M7 at the top. The supply wires
-of the DEF must stay at or below M6 in the bank and M9 at the top, and
-the top must have supply straps on both M8 and M9. Before routing, the
+It must not lie above the signal limit of section 1. The supply wires
+of the DEF are held to the supply limit of the same table, and the top
+must have straps on both of its supply layers. Before routing, the
 signal item covers the settings and the pins only.
 
 2.6 Top outline and channels
 ----------------------------
 
-The top's die width over its height must lie between 1.4 and 1.6. Every
-edge of a bank except its spine edge is measured to the nearest bank
-across it or to the die edge, and each such channel must be at most
-12 um wide. The spine is the routing band between the two rows and is
+The top's die width over its height must lie within the range of
+section 1. Every edge of a bank except its spine edge is measured to
+the nearest bank across it or to the die edge, and each such channel
+must lie within the channel limit of the same table. The spine is the routing band between the two rows and is
 not a channel.
 
 3 Vt mix
@@ -143,8 +144,9 @@ not a channel.
 The Vt check counts the cells of a DEF's COMPONENTS section or of a
 Verilog netlist. Standard cells are the kit's ``*_ASAP7_75t_R``,
 ``_L`` and ``_SL`` cells, less taps, fill and decap cells. The SLVT
-share is the count of ``*_SL`` cells over all standard cells, and must be
-at most 28 % at each level, which keeps the whole chip within 28 %. In a
+share is the count of ``*_SL`` cells over all standard cells, and must
+lie within the limit of section 1 at each level, which keeps the whole
+chip within it. In a
 DEF, the count of components read must equal the count declared.
 
 4 IR split
@@ -155,10 +157,10 @@ reports of both levels (``build/signoff/lsw_bank/report.json`` and
 ``build/signoff/lsw_top/report.json``). The bank's figure is the drop
 from its supply pins to its cells, and the top's is the worst of its
 nets up to the bank pins, so their sum is the drop at a bank's cells at
-peak. The sum must be at most 2.4 %
-of the supply. The sign-off limits split it into 0.6 % for the bank and
-1.8 % for the top, and hold each level to its share. A report that is
-missing, belongs to another design or lacks the figure fails the check.
+peak. The sum must lie within the limit of section 1. The sign-off
+limits split it between the bank and the top, and hold each level to
+its share. A report that is missing, belongs to another design or lacks
+the figure fails the check.
 
 5 Running the checks
 ====================
@@ -209,12 +211,14 @@ SE left open                   Scan enable fails
 Bank supply strap on M7        Supply layers fail
 Bank signal wire on M7         Signal layers fail
 Top east channel 14 um         Both east channels fail
-Top outline 1.30:1             Outline fails
+Top outline 1.29:1             Outline fails
 Bank upright in the south row  Orientation fails
+Top register file unmirrored   Orientation and keep-out fail
 ring_data on the east edge     Pin edge fails
 out_valid on M4                Egress pin layer fails
 Top with no M8 straps          Supply mesh fails
 Missing layout                 The run fails
+Good bank layout, Vt check     Pass
 Netlists at 20 % and 30 % SLVT Pass, and fail
 Unreadable or missing netlist  Fails
 IR reports at 2.25 % and 2.5 % Pass, and fail

@@ -23,18 +23,18 @@ checks and lists the rules that no check covers.
 
 The block has two clocks and two synchronous, active-low resets.
 
-============ ===== ===== ==========================================================
-Port         Dir   Width Description
-============ ===== ===== ==========================================================
-clk          in    1     Core clock, 1.0 GHz
-rst_n        in    1     Core reset, synchronous to clk, active low
-ring_clk     in    1     Ring clock, 100 MHz, asynchronous to clk
-ring_rst_n   in    1     Ring reset, synchronous to ring_clk, active low
-scan_en      in    1     Scan shift enable
-scan_mode    in    1     Scan test mode; holds the bank clamps open
-scan_in      in    24    Scan chain inputs; bits 4b to 4b+3 feed bank b, 16 to 23 the top
-scan_out     out   24    Scan chain outputs, in the same order
-============ ===== ===== ==========================================================
+============ ========= ===== ==========================================================
+Port         Direction Width Description
+============ ========= ===== ==========================================================
+clk          in        1     Core clock, 1.0 GHz
+rst_n        in        1     Core reset, synchronous to clk, active low
+ring_clk     in        1     Ring clock, 100 MHz, asynchronous to clk
+ring_rst_n   in        1     Ring reset, synchronous to ring_clk, active low
+scan_en      in        1     Scan shift enable
+scan_mode    in        1     Scan test mode, which holds the bank clamps open
+scan_in      in        24    Scan chain inputs. Bits 4b to 4b+3 feed bank b, 16 to 23 the top
+scan_out     out       24    Scan chain outputs, in the same order
+============ ========= ===== ==========================================================
 
 At power-up ``ring_rst_n`` must be released no later than ``rst_n``.
 Both resets must be held for at least 4 cycles of their clock. Every
@@ -50,18 +50,19 @@ self-test with ``scan_mode`` low must fail in every bank chain.
 
 The address unit offers a quad over a valid/ready handshake. A quad is
 accepted in a cycle in which ``in_valid`` and ``in_ready`` are both
-high. ``in_valid`` may be raised or dropped in any cycle.
+high. ``in_valid`` may be raised or dropped in any cycle. The ports
+are listed below.
 
-============ ===== ===== ==========================================================
-Port         Dir   Width Description
-============ ===== ===== ==========================================================
-in_valid     in    1     A quad is offered
-in_ready     out   1     The block can accept a quad in this cycle
-in_wave      in    4     Wave ID (16 waves)
-in_addr      in    136   Line address of lane i at bits [34i+33:34i]
-in_offset    in    20    Texel offset of lane i within its line at bits [5i+4:5i]
-in_payload   in    64    Filter payload, returned unchanged with the quad
-============ ===== ===== ==========================================================
+============ ========= ===== ==========================================================
+Port         Direction Width Description
+============ ========= ===== ==========================================================
+in_valid     in        1     A quad is offered
+in_ready     out       1     The block can accept a quad in this cycle
+in_wave      in        4     Wave ID (16 waves)
+in_addr      in        136   Line address of lane i at bits [34i+33:34i]
+in_offset    in        20    Texel offset of lane i within its line at bits [5i+4:5i]
+in_payload   in        64    Filter payload, returned unchanged with the quad
+============ ========= ===== ==========================================================
 
 A line holds 32 texels of 32 bits, and texel o of a line occupies bits
 [32o+31:32o] of the line data. The reference model checks in every run
@@ -104,19 +105,19 @@ The block presents one request at a time. A request transfers in a
 cycle in which ``l1_req_valid`` and ``l1_req_gnt`` are both high. The
 L1 gives ``l1_req_gnt`` in the request's own cycle, 650 ps after the
 clock edge. The request may change in every cycle, so a refused request
-can be withdrawn or replaced by another.
+can be withdrawn or replaced by another. The ports are listed below.
 
-============== ===== ===== ========================================================
-Port           Dir   Width Description
-============== ===== ===== ========================================================
-l1_req_valid   out   1     A request is presented
-l1_req_gnt     in    1     The L1 takes the request in this cycle
-l1_req_gather  out   1     0: line request; 1: texel gather request (bypass)
-l1_req_addr    out   136   Line request: line address in bits [33:0], other bits 0.
-                           Gather: line address of lane i at bits [34i+33:34i]
-l1_req_offset  out   20    Line request: 0. Gather: texel offset of lane i
-l1_req_tag     out   10    Returned with the data (table below)
-============== ===== ===== ========================================================
+============== ========= ===== ========================================================
+Port           Direction Width Description
+============== ========= ===== ========================================================
+l1_req_valid   out       1     A request is presented
+l1_req_gnt     in        1     The L1 takes the request in this cycle
+l1_req_gather  out       1     0 for a line request, 1 for a gather (bypass)
+l1_req_addr    out       136   Line request: line address in bits [33:0], other bits 0.
+                               Gather: line address of lane i at bits [34i+33:34i]
+l1_req_offset  out       20    Line request: 0. Gather: texel offset of lane i
+l1_req_tag     out       10    Returned with the data (table below)
+============== ========= ===== ========================================================
 
 The tag tells the kinds of request apart as the table shows.
 
@@ -139,20 +140,23 @@ again before its return ("granted again before its return"). The
 reference model takes only granted requests, so any request may follow
 a refusal, and most runs refuse some. The k-1 gap is checked in
 ``test=directed`` for one line of six nodes ("request presented"). The
-grant at 650 ps is a port budget of the constraints, held by sign-off's
+time of the grant is a port budget of the constraints, held by sign-off's
 sdc and slack checks.
 
 2.4 L1 return (east)
 --------------------
 
-============== ===== ===== ========================================================
-Port           Dir   Width Description
-============== ===== ===== ========================================================
-l1_rsp_valid   in    1     A return's tag is valid in this cycle
-l1_rsp_tag     in    10    The request's tag
-l1_rsp_data    in    1024  The line, or four texels in bits [127:0] (lane i at
-                           [32i+31:32i]), in the cycle after l1_rsp_valid
-============== ===== ===== ========================================================
+The L1 returns the tag of a request and then its data on the ports
+below.
+
+============== ========= ===== ========================================================
+Port           Direction Width Description
+============== ========= ===== ========================================================
+l1_rsp_valid   in        1     A return's tag is valid in this cycle
+l1_rsp_tag     in        10    The request's tag
+l1_rsp_data    in        1024  The line, or four texels in bits [127:0] (lane i at
+                               [32i+31:32i]), in the cycle after l1_rsp_valid
+============== ========= ===== ========================================================
 
 The L1 keeps the contract below, which is part of this specification.
 The testbench's L1 model keeps it in every run, as the last column
@@ -204,17 +208,17 @@ late line return taken after a rail loss in ``test=railloss``.
 
 A quad leaves in a cycle in which ``out_valid`` and ``out_ready`` are
 both high. Once raised, ``out_valid`` and the data stay unchanged until
-the transfer.
+the transfer. The ports are listed below.
 
-============ ===== ===== ==========================================================
-Port         Dir   Width Description
-============ ===== ===== ==========================================================
-out_valid    out   1     A quad is offered
-out_ready    in    1     The filter takes the quad in this cycle
-out_wave     out   4     The quad's wave ID
-out_texel    out   128   Texel of lane i at bits [32i+31:32i]
-out_payload  out   64    The quad's payload
-============ ===== ===== ==========================================================
+============ ========= ===== ==========================================================
+Port         Direction Width Description
+============ ========= ===== ==========================================================
+out_valid    out       1     A quad is offered
+out_ready    in        1     The filter takes the quad in this cycle
+out_wave     out       4     The quad's wave ID
+out_texel    out       128   Texel of lane i at bits [32i+31:32i]
+out_payload  out       64    The quad's payload
+============ ========= ===== ==========================================================
 
 The egress monitor checks the hold in every run ("out_valid fell
 before the transfer", "output changed before its transfer"), also
@@ -232,19 +236,19 @@ the packet in the next ``ring_clk`` cycle with ``done`` set and, for a
 read, the register's value in ``data``. A write is forwarded with its
 data unchanged. Every other packet is forwarded in the next cycle with
 its hop count decremented if ``done`` is low, and unchanged if ``done``
-is high.
+is high. The fields of a packet are listed below.
 
-============== ===== ===== ========================================================
-Port           Dir   Width Description
-============== ===== ===== ========================================================
-ring_in_valid  in    1     A packet arrives
-ring_in_write  in    1     1: write, 0: read
-ring_in_done   in    1     The packet has been served by an earlier node
-ring_in_hop    in    6     Nodes to pass before the target
-ring_in_addr   in    4     Register address
-ring_in_data   in    32    Write data, or read data once done
-ring_out_*     out         The same fields, registered, toward the next node
-============== ===== ===== ========================================================
+============== ========= ===== ========================================================
+Port           Direction Width Description
+============== ========= ===== ========================================================
+ring_in_valid  in        1     A packet arrives
+ring_in_write  in        1     1 for a write, 0 for a read
+ring_in_done   in        1     The packet has been served by an earlier node
+ring_in_hop    in        6     Nodes to pass before the target
+ring_in_addr   in        4     Register address
+ring_in_data   in        32    Write data, or read data once done
+ring_out_*     out             The same fields, registered, toward the next node
+============== ========= ===== ========================================================
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and arriving
 packets are dropped.
@@ -263,14 +267,15 @@ then.
 
 These ports are asynchronous and are synchronized to ``clk`` inside the
 block. Sign-off's crossings check finds a synchronizer on each input.
+The ports are listed below.
 
-============ ===== ===== ==========================================================
-Port         Dir   Width Description
-============ ===== ===== ==========================================================
-win_off_ok   out   1     The regulator may remove VDD_WIN
-win_rail_on  in    1     The regulator's command state: 1 while it drives VDD_WIN
-win_pgood    in    1     VDD_WIN is within its limits
-============ ===== ===== ==========================================================
+============ ========= ===== ==========================================================
+Port         Direction Width Description
+============ ========= ===== ==========================================================
+win_off_ok   out       1     The regulator may remove VDD_WIN
+win_rail_on  in        1     The regulator's command state: 1 while it drives VDD_WIN
+win_pgood    in        1     VDD_WIN is within its limits
+============ ========= ===== ==========================================================
 
 The regulator keeps the rules below, which are part of this
 specification. The last column gives how the testbench keeps them.
@@ -312,7 +317,8 @@ fall of ``win_rail_on`` alone outside the count is unchecked.
 
 The registers are read and written over the ring. Reads of an address
 that the table does not list return 0, and writes to them are ignored.
-Bits that the table does not list read 0.
+Bits that the table does not list read 0. The registers are listed in
+the table below, where RO marks a read-only field.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +451,7 @@ In window mode, taps of one quad that share a line are joined into one
 entry, and entries for a line that is still open in its bank join that
 line's group, so each group costs one line request. A line is open from
 the first tap that finds it closed until the bank issues it. The block
-never waits to collect taps: a bank issues its oldest open line whenever
+never waits to collect taps. A bank issues its oldest open line whenever
 the L1 port can take one, so merging across quads happens only while
 the L1 port is busy.
 
@@ -468,8 +474,8 @@ rises only with the block empty ("win_off_ok rose with"), in
 reference model checks that each quad is gathered once, in acceptance
 order ("sent ahead of older quad", "matches no held quad"), and the
 power monitor checks that no line request is presented ("must stay in
-bypass mode"). ``make powerdown`` removes the rail after a switch and checks
-that no unknown value reaches an output or a top flip-flop.
+bypass mode"). ``make powerdown`` removes the rail after a switch and
+checks that no unknown value reaches an output or a top flip-flop.
 
 5.3 Restart
 -----------
@@ -519,7 +525,7 @@ leave with zero texels. Ingress stops while the sweep runs, and quads
 accepted after the block has left window mode are served through
 bypass. A line request captured from a bank as the rail fell can still
 be presented once, for a line address that no quad asked for, and its
-return is ignored. The window then restarts as in 5.3.
+return is ignored. The window then restarts as in section 5.3.
 
 ``test=railloss`` drops ``win_pgood`` twice under load, the second time
 with the filter stalled and the L1 refusing, and ``make powerdown``
@@ -527,13 +533,13 @@ drops the rail once at a random point of a cycle. The reference model
 accepts a correct or a zero texel in each lane of a quad held at the
 loss or accepted before ``win_off_ok`` rises again, requires every quad
 to leave in wave order ("quads never left"), and requires correct
-texels from every gather. The power monitor
-allows line requests for 16 cycles after the fall and rejects any
-later one ("outside window mode"), which checks the flush of the L1
-staging. ``test=railloss`` reads STATUS.rail_lost after the losses
-("after rail loss 1", "rail_lost holds") and waits for each restart
-("restart after rail loss 1"). ``make powerdown`` checks that the clamps keep unknown values out of
-the top, and its self-test with the clamps removed must fail. Which
+texels from every gather. The power monitor allows line requests for
+16 cycles after the fall and rejects any later one ("outside window
+mode"), which checks the flush of the L1 staging. ``test=railloss``
+reads STATUS.rail_lost after the losses ("after rail loss 1",
+"rail_lost holds") and waits for each restart ("restart after rail
+loss 1"). ``make powerdown`` checks that the clamps keep unknown values
+out of the top, and its self-test with the clamps removed must fail. Which
 lanes leave as zero, the zeros of quads not yet sent, the closed
 ingress, the single stale request and the ignored returns are
 unchecked, and so is a loss during the drain of bypass quads in a

@@ -93,9 +93,9 @@ its quad, a lane written twice). The invariants are the following:
   rail loss completed with zeros,
 * no bank holds a line after the drain to bypass.
 
-Every accepted quad eventually leaves: from every reachable state the
-block can empty (a rumur liveness property), and the checker's
-deadlock detection is on. Cover points confirm that taps join open
+That every accepted quad eventually leaves is checked as a rumur
+liveness property (the block can empty from every reachable state), and
+the checker's deadlock detection is on. Cover points confirm that taps join open
 groups, a line is opened again while its last group is out, the k-1 gap
 occurs, a late line return follows a rail loss, words in the discard
 stages are dropped and zero texels leave.
@@ -133,6 +133,7 @@ last node.
 --------
 
 All lines map to one set, so every tap competes for the same two ways.
+The table below gives the sizes.
 
 ============== ===== ==================================================
 Item           Value Note
@@ -177,9 +178,8 @@ stale-word runs, which use one thread to give the shortest trace. A run
 fails on any error, on a checker that does not report success, and
 after 300 s. Output is placed in build/model/.
 
-The table gives the results of one run of ``make model`` on the shared
-build machine, which took 5.5 min in all with generation and
-compilation.
+The table below gives the results of one run of ``make model``, which
+took 5.5 min in all with generation and compilation.
 
 ======================= ============================= ========= ======= ==================
 Run                     Model                         States    Time    Result
@@ -209,8 +209,9 @@ same edge, and without the issue forwarding a group is issued with the
 count and head from before the last join, which leaves a node out of
 the walk and its quad without texels.
 
-The R3 case (a line closed, another line opened in the same way, and a
-tap for the first line in the next cycle) is reached in the default
+The case of finding R3 of the Allspice-LSW design review (a line
+closed, another line opened in the same way, and a tap for the first
+line in the next cycle) is reached in the default
 run, and the forwarded word makes the tap miss and open a new group.
 
 6 Design rules
@@ -250,8 +251,9 @@ in these words:
 12. A rail loss flushes the front end as well, so a window quad whose
     entries were not all sent is completed by the sweep.
 13. The restart waits for the last line return granted before a rail
-    loss. This holds without extra logic, because the L1 latency (at
-    most 32 cycles) is shorter than the power-good wait (64 cycles).
+    loss. This holds without extra logic, because the longest L1 latency
+    (interface, section 2.4) is shorter than the power-good wait
+    (interface, section 5.3).
 14. A ``win_pgood`` fall during the restart wait is a rail loss with
     nothing to flush in the model, and the restart then begins again.
     The design only restarts its count and sets no error. Nothing is
@@ -313,7 +315,7 @@ The message model reaches a line return that arrives after the rail
 loss that made it stale. The directed test keeps the window busy with
 ``l1_req_gnt`` high, drops ``win_pgood`` while ``win_off_ok`` is low
 in the cycle after a line grant, and keeps returning every granted line
-L cycles after its grant. The late returns must be ignored, every quad
+at the fixed L1 latency after its grant. The late returns must be ignored, every quad
 in the window must leave with zero texels in its lanes not yet served,
 STATUS.rail_lost must be set, ``win_off_ok`` must rise after the
 sweep, and quads accepted after it must pass as gather requests.

@@ -35,10 +35,10 @@ Top         23           1      ring_clk 56         no
 --------------
 
 All 24 chains shift in parallel, so a load takes as many cycles as the
-longest chain, 1,276. At the shift clock of 100 MHz that is 12.76 us
-for each pattern. Both ``clk`` and ``ring_clk`` run at 100 MHz in
-shift, and the bank clock gate passes the clock because its test enable
-is ``scan_en``.
+longest chain of section 1.1. At the shift clock of the specification,
+section 5, that is 12.76 us for each pattern. Both ``clk`` and
+``ring_clk`` run at that rate in shift, and the bank clock gate passes
+the clock because its test enable is ``scan_en``.
 
 2 Shift simulation
 ==================
@@ -152,7 +152,8 @@ parasitics are read, and the bank's are read once for each instance with
 read with ``SIGNOFF_MODE`` set to each of func, win_off and shift, in
 one session for each mode and corner. The same sessions with the bank's
 Liberty view in place of its netlist give the top's own timing, as its
-layout flow sees it.
+layout flow sees it. Slack is reported as the worst negative slack
+(WNS) and the total negative slack (TNS).
 
 For a layout stage the netlists are written from the stage databases,
 and the parasitics are estimated from the placement or, once the
@@ -184,10 +185,10 @@ session that did not run.
 The results below come from three sets of databases. The final set is
 both levels' routed netlists with sign-off's extraction (``make
 flat-timing FLAT_STAGE=final``, which ``make signoff`` runs), on the top
-of commit bbf467a. The placed set is
-both levels' ``4_place``, with parasitics estimated from placement and
-ideal clocks. The global set is the top's ``6_global_route``, with
-parasitics estimated from its global routes and propagated clocks, and
+of commit bbf467a. The placed set is both levels' ``4_place``, with
+parasitics estimated from placement and ideal clocks. The global set
+is the top's ``6_global_route``, with parasitics estimated from its
+global routes and propagated clocks, and
 the bank's final netlist with the flow's extraction, which is the bank
 whose views the top was placed with. Sign-off's extraction of the bank
 was older than that netlist and was not used. Slack is given in ps.
@@ -244,16 +245,15 @@ The final set meets setup and hold in every mode at both corners, in
 the flat view and in the top alone. The placed and global sets, which
 came before the fixes below, fail setup in shift at both corners and in
 func at the slow corner, and the global set also in win_off at the slow
-corner. Without
-parasitics,
-which take away the wire delay that hold relies on, the placed set also
-fails hold (-7.0 ps at the slow corner and -11.3 ps at the fast one).
+corner. Without parasitics, which take away the wire delay that hold
+relies on, the placed set also fails hold (-7.0 ps at the slow corner and -11.3 ps at the fast one).
 
 Sign-off counts the clock tree of one level at a time. In the flat view
 the script also writes the late arrival of ``clk`` at every register's
 clock pin of both levels, through the top's tree and the banks' trees,
 and the table gives its range on each side (``FLAT TIMING`` fails when
-such a file is missing or unparsed). The final set, in ps:
+such a file is missing or unparsed). The table below gives the final
+set in ps.
 
 ======= ====== ========= ====== ====== ======
 Corner  Side   Registers First  Last   Spread
@@ -274,8 +274,8 @@ the top's, as the top's tree aimed (floorplan, section 3.5).
 ------------
 
 These findings concern the placed and global sets, and were mended
-before the final set: sign-off's shift mode holds ``win_pgood`` at 1, and
-the flow times the scan ports with the functional budget.
+before the final set. Sign-off's shift mode now holds ``win_pgood`` at
+1, and the flow times the scan ports with the functional budget.
 
 In shift, every bank chain's ``scan_out`` misses setup by 3.2 to 3.5 ns
 in the flat view and in the top alone (TNS -51 to -55 ns over the 16

@@ -58,7 +58,8 @@ array read address in cycle 4 (I0) and runs the insert loop in cycle 5
 into the bank's issue register at edge 8, pushed into its staging FIFO
 at the top at edge 9, and presented on the L1 port in cycle 10.
 
-The L1 returns the tag L cycles after the grant. The top registers the
+The L1 returns the tag a fixed latency after the grant (interface,
+section 2.4). The top registers the
 tag and sends it to its bank, and the line data follows one cycle later
 through the broadcast register to all four banks. The bank reads the
 group's first node while the line crosses the broadcast register,
@@ -100,10 +101,11 @@ The merge compares the four line addresses pairwise and gives each
 distinct line one entry carrying the lanes that share it. The crossbar
 sends every entry whose bank holds an insert credit and differs from the
 banks of the entries sent before it in that cycle, and holds the quad
-until all its entries are sent. Each bank starts with 8 credits (its
-insert FIFO depth), spends one for each entry sent and gets one back
-with each ``ins_credit`` pulse. While the bank reset is asserted, the
-bank's credit counter is held at 8 and its ``ins_credit`` capture
+until all its entries are sent. Each bank starts with as many credits
+as its insert FIFO has entries (section 3.1), spends one for each entry
+sent and gets one back with each ``ins_credit`` pulse. While the bank
+reset is asserted, the bank's credit counter is held at that start
+value and its ``ins_credit`` capture
 register at 0, because the entries in the bank's FIFO are lost with
 the rail.
 
@@ -114,8 +116,8 @@ Each bank owns a 4-entry staging FIFO in the top, which holds the line
 address, slot and node count of a closed line. The bank starts with 4
 issue credits, and the top returns one with ``iss_credit`` for each line
 it takes from the FIFO. An arbiter chooses round-robin among the FIFO
-heads. Because the grant arrives 650 ps into the cycle, the request
-register's next state is prepared for both outcomes, and ``l1_req_gnt``
+heads. Because the grant arrives late in the cycle (section 6.1), the
+request register's next state is prepared for both outcomes, and ``l1_req_gnt``
 drives only the select of that multiplexer and the enables of this unit.
 Every other unit sees a registered grant. After a grant of a line with k
 nodes, no request is presented for k-1 cycles. In bypass mode the
@@ -177,8 +179,8 @@ are written into the quad store at the tag from the return tag.
 The power control runs the sequences of the interface document, section
 5, from the clk copy of CTRL.window and the synchronized ``win_rail_on``
 and ``win_pgood``. No restart begins until the clk copy of CTRL has
-been reloaded after ``rst_n``. It owns the always-on clamp register, the bank clock
-gate enable and the bank reset. The clamp enable is
+been reloaded after ``rst_n``. It owns the always-on clamp register,
+the bank clock gate enable and the bank reset. The clamp enable is
 ``(clamp_reg | ~win_pgood) & ~scan_mode``, taken from the raw pin, so
 that the clamps close in the same cycle as the rail fails. Every bank
 output bit, the scan outputs included, passes through an AND gate with
@@ -189,7 +191,7 @@ banks, and its test enable is ``scan_en``.
 A rail loss is a ``win_pgood`` fall while the clamps are open, that is
 from the end of the bank reset in a restart until the clamps close for
 a switch to bypass. During the wait of a restart, a low ``win_pgood``
-or ``win_rail_on`` only restarts the 64-cycle count. After a rail loss
+or ``win_rail_on`` only restarts the power-good count (interface, section 5.3). After a rail loss
 the power control flushes the window entries of the front end and the
 L1 staging, starts the gather's sweep, sets the sticky error, and
 enters the off state with ``win_off_ok`` high once the sweep ends. The
@@ -225,7 +227,7 @@ The insert loop runs in two stages. In I0 the entry's set index is
 computed and presented as the read address of both way SRAMs
 (``u_set_way0``, ``u_set_way1``). In I1 the two words come straight from
 the macros' read registers. A set word holds the line address, slot,
-head node and node count of one open line:
+head node and node count of one open line, in the fields below.
 
 ============ ======= =====================================================
 Field        Bits    Meaning
@@ -246,7 +248,7 @@ same way and set. Valid bits need no forwarding, because they are
 registers that already hold every write and clear.
 
 I1 compares the entry's line with both valid ways. On a hit the entry
-becomes the group's new head: a node is taken from the node free list
+becomes the group's new head. A node is taken from the node free list
 and written with the quad tag, lane mask, four offsets and a link to the
 old head, and the set word is rewritten with the new head and the count
 plus one. On a miss the entry opens a group in a free way of the set,
@@ -259,13 +261,15 @@ When the issue stage takes the read port, an entry in I1 holds and
 reads its set again in the next free cycle, so I1 never evaluates in
 the cycle in which the issue stage takes its word.
 
+A node of ``u_node`` holds the fields below.
+
 ============ ======= =====================================================
 Node field   Bits    Meaning
 ============ ======= =====================================================
 tag          [6:0]   Quad tag
 mask         [10:7]  Lanes served by this node
 offset       [30:11] Texel offset of lane i at [11+5i+4:11+5i]
-link         [37:31] Next node of the group; the oldest node links to itself
+link         [37:31] Next node of the group, or itself for the oldest node
 ============ ======= =====================================================
 
 3.2 Issue
@@ -289,7 +293,7 @@ a bank that receives every line presents 0.5 lines a cycle.
 ``line_valid`` and ``line_slot`` arrive one cycle before the line. In
 that cycle the bank reads the slot's head node from ``u_node``. In the
 next cycle the line is latched, and the node walk then extracts one
-node a cycle for ``count`` cycles: the node's four offsets select four
+node a cycle for ``count`` cycles. The node's four offsets select four
 32-bit texels from the latched line, which leave as ``tex_valid``,
 ``tex_tag``, ``tex_mask`` and ``tex_data`` (lane i at [32i+31:32i]),
 and the node's link is the next read address. The walk ends at the
@@ -317,8 +321,8 @@ default is kept.
 While the L1 refuses every line, a bank keeps every entry it takes,
 because a node is freed only when its line returns. When the quads
 repeat a few lines, so that slots and ways do not run out first, the
-bank fills with 137 entries: one in each of its 128 nodes, one stalled
-in I1 and eight in the insert FIFO. The merge register then holds the
+bank fills with 137 entries, which are one in each of its 128 nodes,
+one stalled in I1 and eight in the insert FIFO. The merge register then holds the
 quad whose entries do not all fit, and the skid buffer holds two more
 quads, after which ``in_ready`` stays low. A stream of such quads into
 an idle window is therefore taken up to the last quad whose entries
@@ -346,7 +350,7 @@ All fifteen SRAMs are 1R1W register files of the kit, with a registered
 read that gives data 218 ps after the clock (typical view). The project
 writes their models from the Liberty and LEF pins. A read and a write
 of one address at the same edge return the old word, and the write mask
-is active high.
+is active high. The table below lists the instances.
 
 ============== ================== ===== =========================================
 Instance       Macro              Level Contents
@@ -386,8 +390,8 @@ u_payload      The egress pops a quad, with its tag as the address
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to
 ``clk``. In scan shift both run at 100 MHz. No flip-flop has an
 asynchronous reset, because no ASAP7 scan flip-flop has one. The bank's
-``rst_n`` is a top register, held while the rail is off and for 16
-cycles after the restart's 64-cycle power-good count ends, and the bank
+``rst_n`` is a top register, held while the rail is off and through
+the restart's bank reset (interface, section 5.3), and the bank
 registers it once before use.
 
 Timing is signed off in the modes below, whose names the constraints and
@@ -421,7 +425,8 @@ The top's own scan chains hold registers of one clock each, seven on
 
 Port delays count from the mean clock arrival at the registers, and
 every top port is driven from, or received by, a register next to its
-pin.
+pin. The table below gives the delay and the die edge of each
+interface.
 
 ================ ========= ======= =====================================
 Interface        Prefix    Edge    Delay (input and output)
@@ -438,8 +443,9 @@ Scan             scan\_    any     40% of the shift period, in shift
 Every bank port is registered inside the bank, and every top signal to
 a bank leaves a top register, so each crossing has one clock period
 less the wire. The farthest bank pin lies about 250 um from its top
-register (the floorplan document gives the distances). A buffered M4 to M6 wire costs about 0.6 ps a um at the slow
-corner, so the wire takes at most 150 ps. With 50 ps for the top
+register (the floorplan document gives the distances). A buffered M4
+to M6 wire costs about 0.6 ps a um at the slow corner, so the wire
+takes at most 150 ps. With 50 ps for the top
 register's clock-to-output, 20 ps for the clamp gate and 50 ps for two
 repeaters, the top's share is at most 270 ps. The bank's ports are
 therefore given input and output delays of 600 ps, which leaves the
@@ -476,8 +482,8 @@ Changes after the freeze:
 
 - STATUS bits 0 (window) and 3 (switching) are registered in
   ``lsw_power_ctl`` from the next-state decode, so that each of their
-  ``ring_clk`` synchronizers takes one flop of ``clk``. Reason: the
-  top's first sign-off found both bits decoded from the state register
-  straight into the synchronizers, a crossing that can glitch. The
+  ``ring_clk`` synchronizers takes one flop of ``clk``. The top's first
+  sign-off found both bits decoded from the state register straight
+  into the synchronizers, which is a crossing that can glitch. The
   registered bits equal the former decodes in every cycle, so the
   ring's STATUS reads are unchanged.

@@ -1,5 +1,5 @@
 # =============================================================================
-# setup.tcl : level settings and shared steps of hand-off sessions
+# setup.tcl : level settings and common steps of hand-off sessions
 # =============================================================================
 
 source [file join [file dirname [info script]] .. flow $::env(HANDOFF_LEVEL) settings.tcl]

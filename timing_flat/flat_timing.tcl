@@ -1,5 +1,5 @@
 # =============================================================================
-# flat_timing.tcl : top timing, flat through the banks or with their views
+# flat_timing.tcl : top timing, flat or with the banks' views
 # =============================================================================
 
 set view        $::env(FLAT_VIEW)
@@ -167,9 +167,8 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $re
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/$stem.hold.rpt
 check_setup -no_clock -verbose > $report_dir/$stem.unclocked.rpt
 
-# Clock arrival at the registers of clk, which sign-off counts one level at
-# a time: late arrivals (ps) of the top's registers and of the banks'
-# registers, in the flat view only, where both are timed through one tree.
+# Late clk arrivals (ps) at the top's and the banks' registers. Only the
+# flat view times both through one tree, which sign-off never does.
 if {$view eq "flat"} {
   set arrivals [dict create top {} bank {}]
   foreach pin [all_registers -clock clk -clock_pins] {

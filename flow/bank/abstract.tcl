@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl : LEF and timing view of the routed bank, one corner
+# abstract.tcl : LEF and timing view of the routed bank
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]

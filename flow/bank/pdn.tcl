@@ -1,5 +1,5 @@
 # =============================================================================
-# pdn.tcl : bank power grid, rails on M1 and M2, straps to M6
+# pdn.tcl : bank power grid, M1 rails to M6 straps
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -29,9 +29,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # -----------------------------------------------------------------------------
 
-# The register files bring VDD and VSS as M4 rails across their width. With
-# only the core's M5 straps over them, a rail met its net's strap once or
-# twice, and the drop at the register files reached twice the limit.
+# Close M5 straps over the register files, whose VDD and VSS come as M4
+# rails across their width. With the core straps alone a rail met its
+# net's strap only once or twice, and the drop there reached twice the limit.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid macros -layer M5 {*}[dict_options $macro_m5_strap]

@@ -83,7 +83,6 @@ set scan_exclude     {*stage1*}
 
 set place_density   0.60
 set setup_margin    0
-# Flat timing at the top reads hold in a bank up to 6 ps worse
 # Input ports count from the register nearest the mean clock arrival, and
 # sign-off can choose one 16 ps away from the flow's choice. Flat timing at
 # the top reads hold in a bank up to 6 ps worse as well.

@@ -1,5 +1,5 @@
 # =============================================================================
-# image.tcl : picture of a placed or routed layout from its DEF
+# image.tcl : picture of a layout from its DEF
 # =============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)

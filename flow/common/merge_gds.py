@@ -1,11 +1,9 @@
 # =============================================================================
-# merge_gds.py : GDS of a routed level from its DEF and cell layouts
+# merge_gds.py : GDS of a routed level from DEF and cells
 # =============================================================================
 
-# Run by klayout -zz -r with -rd def_file, lefs, cells, blocks, allow_empty
-# and out. The DEF's wiring and the library's cell layouts are read into one
-# layout, where cells of the same name merge; the hardened blocks' GDS files
-# (blocks) follow as described below.
+# KLayout sets def_file, lefs, cells, blocks, allow_empty and out from its
+# -rd options, so these names are defined nowhere in this file.
 
 import os
 import re
@@ -91,14 +89,11 @@ for gds in cells.split():
     library_names |= {cell.name for cell in probe.each_cell()}
     print(f"cells: {gds}")
 
-# A hardened block's GDS holds its own copies of the library cells and vias.
-# Read like the library, each copy would add its shapes to the cell of the
-# same name a second time, and the block would differ from its own GDS. So
-# this level's own cells that share a name with the block's are renamed,
-# the block's cell is emptied and marked a placeholder, the library cells
-# that this level does not use are dropped, and the block's GDS is read
-# with existing cells kept: the placeholder fills, the cells that only the
-# block uses come from its GDS, and shared cells stay as drawn once.
+# A hardened block's GDS holds its own copies of the library cells and vias,
+# which would add their shapes a second time to cells of the same name. The
+# block's cell is therefore emptied as a placeholder, unused library cells
+# are dropped, and the block's GDS is read with existing cells kept, so that
+# the cells common to both stay as drawn once.
 block_files = blocks.split() if "blocks" in globals() and blocks else []
 for gds in block_files:
     probe = pya.Layout()

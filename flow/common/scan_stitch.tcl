@@ -38,7 +38,7 @@ proc scan_domains {flops} {
   return $domains
 }
 
-# Chains shared out by flop count, at least one a domain
+# Chains divided by flop count, at least one a domain
 proc share_chains {domains chain_count} {
   set total 0
   dict for {name members} $domains {
@@ -113,11 +113,10 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# A constant driver left on a scan output by synthesis goes. The last flop
-# reaches the port through an AND with the scan enable, so that the port
-# stays low outside shift: the chain's flops have no reset, and an unknown
-# state would show at the block's outputs after power-up. The port's own
-# buffer, where it has one, follows the gate.
+# The last flop reaches the port through an AND with the scan enable, so
+# that the port stays low outside shift. The chain's flops have no reset,
+# and their unknown state would otherwise show at the block's outputs after
+# power-up. A constant driver that synthesis left on the port is removed.
 proc drive_scan_out {block port_name from_net gate_master enable_net} {
   set port [$block findBTerm $port_name]
   set net  [$port getNet]
