@@ -91,7 +91,7 @@ foreach parameter $arg(parameters) { lappend options -parameter $parameter }
 foreach box $arg(blackboxes) { lappend options -blackbox $box }
 read_rtl {*}$options $arg(files)
 
-# The constraints source the sign-off helper for their port budgets
+# The constraints source sign-off's SDC procedures for their port budgets
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 # ----------------------------------------------------------------------------
