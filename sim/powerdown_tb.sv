@@ -617,7 +617,7 @@ module powerdown_tb;
   endtask
 
   // ==========================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ==========================================================================
 
   task automatic cycles(input int count);

@@ -43,7 +43,7 @@ The node-capacity step now runs in every bank and offers one quad of
 one line before 90 quads of two lines. Its expected count comes from
 the reference model, whose bank capacity follows the specification,
 section 3.5 (137 entries in the bank, then one quad in the merge
-register and two in the skid buffer). The lead quad leaves an even
+register and two in the skid buffer). The first quad leaves an even
 number of entries for the two-line quads, so a single lost node costs a
 quad. Each bank takes exactly 72 quads.
 
