@@ -8,8 +8,9 @@ set table_file $::env(CHAIN_TABLE)
 set order_file $::env(CHAIN_ORDER)
 set bank_table [expr {[info exists ::env(CHAIN_BANK_TABLE)] ? $::env(CHAIN_BANK_TABLE) : ""}]
 
-set scan_in_port  scan_in
-set scan_out_port scan_out
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_enable_port scan_en
 set chain_limit     4096
 set cone_depth      4
 set repeater_depth  64
@@ -63,6 +64,45 @@ proc is_repeater {master} {
   regexp {^(BUF|HB|INV)} [$master getName]
 }
 
+# Whether a net is driven from the scan enable port through repeaters
+proc from_scan_enable {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $::scan_enable_port} {
+      return 1
+    }
+  }
+  if {$depth >= $::repeater_depth} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![is_repeater [$inst getMaster]]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+          [from_scan_enable [$input getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A two-input AND whose other input is the scan enable, as at a chain's end
+proc is_enable_gate {inst through} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $through && [$iterm getNet] ne "NULL" &&
+        [from_scan_enable [$iterm getNet] 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -77,7 +117,7 @@ proc output_iterm {inst} {
 # -----------------------------------------------------------------------------
 
 # Targets reached from a net, each {kind object inversions}. From a flop or
-# an input port only repeaters are followed. From a bank's scan output any
+# an input port only repeaters and the scan-out gate are followed. From a bank's scan output any
 # combinational gate is, because the clamp gate may be merged with the
 # logic of its enable. Gates and repeaters are counted apart, since repair
 # strings long runs of buffers on the port nets.
@@ -111,7 +151,7 @@ proc scan_targets {net inversion gates repeaters through_gates} {
       }
       continue
     }
-    if {!$through_gates && ![is_repeater $master]} {
+    if {!$through_gates && ![is_repeater $master] && ![is_enable_gate $inst $iterm]} {
       continue
     }
     set output [output_iterm $inst]
