@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl : LEF and timing view of the routed top, one corner
+# abstract.tcl : top LEF and one timing corner
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]

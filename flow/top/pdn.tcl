@@ -1,5 +1,5 @@
 # =============================================================================
-# pdn.tcl : top power grid, bump mesh on M8 and M9, window rail
+# pdn.tcl : top power grid, bumps and window rail
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -370,14 +370,6 @@ foreach inst $banks {
       lappend strap_stops [odb::dbObstruction_create $block $m7 [$box xMin] $y0 [$box xMax] $y1]
     }
   }
-}
-
-# Nor do they cross a memory's pin keep-out, whose M4 pins the router
-# reaches only from M5. A strap pair over them left a column of overflow.
-foreach inst $srams {
-  set box  [$inst getBBox]
-  set edge [expr {[$box xMax] + round($sram_pin_keepout * $dbu)}]
-  lappend strap_stops [odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] $edge [$box yMax]]
 }
 
 # Untrimmed, the core straps run on through the spine and the channels to
