@@ -5,26 +5,57 @@ Allspice-LSW power-down and reset simulations
 1 Design under test
 ===================
 
-Two testbenches run the synthesized top netlist of ``lsw_top`` with the
-synthesized netlist of ``lsw_bank`` linked under its four bank
-instances, so that the clamps, the power control and the bank reset are
-the gates that layout receives. Every cell starts unknown and is
-simulated in four states, with the kit's cell models and no delays.
-Neither bench is part of the sign-off run.
+Two testbenches run the final netlist of ``lsw_top`` with the final
+netlist of ``lsw_bank`` linked under its four bank instances. The layout
+flow's last stage writes these netlists from the final databases, from
+which the hand-off's netlists are also written, so the clamps, the power
+control, the bank reset, the scan chains, the clock trees and the
+repair buffers are the gates that are built. Every cell starts unknown
+and is simulated in four states, with the kit's cell models and no
+delays. Neither bench is part of the sign-off run.
 
 The table below gives the parts of the simulation.
 
 =================== ================================================================
 Part                Source
 =================== ================================================================
-Top netlist         Project synthesis of the top, banks kept as boxes
-Bank netlist        Project synthesis of ``lsw_bank``, one module for all four banks
-Standard cells      Kit models (RVT); LVT and SLVT models are renamed copies made
-                    in the build folder, because the kit models RVT only
+Top netlist         ``build/top/final/lsw_top.v``, routed and scan-inserted, banks
+                    kept as instances
+Bank netlist        ``build/bank/final/lsw_bank.v``, one module for all four banks
+Standard cells      Kit models of RVT, with renamed copies for LVT and SLVT made in
+                    the build folder, because the kit models RVT only
+Taps and fill       The kit's empty modules, copied for LVT and SLVT in the same way
 Register files      ``rtl/models``, behavioural models of the kit macros
 Rail model          Written from the bank netlist before each run
                     (``sim/netlist_state.py``)
 =================== ================================================================
+
+The table below counts the cells of the two netlists that the results
+of section 5 were taken from.
+
+=================== ============ ============
+Cells               Top          Bank
+=================== ============ ============
+Scan flip-flops     7,079        5,103
+Other flip-flops    9            0
+Clock gates         258          148
+Clock tree buffers  292          179
+Taps                4,490        1,277
+Fill                478,476      132,883
+Other cells         51,389       20,133
+=================== ============ ============
+
+The nine flip-flops outside the chains are the first stages of the
+synchronizers. The register lists that the testbench checks hold the
+same 7,088 top and 5,103 bank flip-flops by name as those of the
+synthesized netlists. The layout flow puts an input buffer and hold
+buffers between the bank's ``rst_n`` pin and its reset register, so
+the rail model finds that register by following buffers back from its
+D pin.
+
+``SIM_STAGE=synth`` runs both benches on the synthesized netlists
+instead. A run never starts a layout stage, so it stops when a final
+netlist is missing.
 
 2 Power-down testbench
 ======================
@@ -32,11 +63,16 @@ Rail model          Written from the bank netlist before each run
 2.1 Sequence
 ------------
 
-The testbench (``sim/powerdown_tb.sv``) runs traffic through the whole
-sequence below and has its own L1 model, which grants 85% of the
-requests and returns every line and gather 8 cycles after its grant.
-The regulator follows the rules of the interface document, section 5,
-so the rail is switched on only after ``win_off_ok`` has fallen.
+The testbench (``sim/powerdown_tb.sv``) runs traffic throughout and
+drops the window rail twice. The first drop follows the normal
+sequence, in which the regulator removes VDD_WIN only after
+``win_off_ok`` has risen, and comes while bypass quads flow. The second
+drop comes in mid-traffic in window mode, without ``win_off_ok``, at a
+random point of a cycle. The window must restart after each re-power. The testbench has its own L1
+model, which grants 85% of the requests and returns every line and
+gather 8 cycles after its grant. The regulator follows the rules of the
+interface document, section 2.7, so the rail is switched on only after
+``win_off_ok`` has fallen.
 
 The table below lists the steps.
 
@@ -104,15 +140,17 @@ Drain                           Every accepted quad leaves                      
 Rail model                      Bank outputs unknown in every rail-off cycle    Rail off
 =============================== =============================================== =======================
 
-The storage list (``tests/cases/powerdown_storage.txt``) names the top
-registers that have no reset and are read only for a busy tag after
-they have been written: ``u_egress.next_q`` and ``u_ingress.window_q``
-(1,024 flip-flops). They may stay unknown until their first write.
+The output checks cover every output port, ``scan_out`` included, with
+``scan_en`` and ``scan_mode`` held at 0. The storage list
+(``tests/cases/powerdown_storage.txt``) names the top registers that
+have no reset and are read only for a busy tag after they have been
+written: ``u_egress.next_q`` and ``u_ingress.window_q`` (1,024
+flip-flops). They may stay unknown until their first write.
 
 3 Reset testbench
 =================
 
-The testbench (``sim/resetx_tb.sv``) starts the netlist with every
+The testbench (``sim/resetx_tb.sv``) runs the same netlists from every
 register unknown, offers one quad throughout and never grants the L1.
 It releases ``ring_rst_n`` before ``rst_n`` and holds each for more
 than four cycles, then applies ``rst_n`` alone for 4 cycles and
@@ -137,9 +175,10 @@ Output               During the reset                      After the reset
 
 Each check is shown to fail on a broken netlist. A patch from
 ``tests/cases`` is applied to a scratch copy of the top RTL in
-``build/sim``, the copy is synthesized with the project's script, and
-the self-test passes only when the testbench fails and names the
-unknown value.
+``build/sim``, the copy is synthesized with the project's script and
+linked with the bank netlist of the run, and the self-test passes only
+when the testbench fails and names the unknown value. The faulty tops
+are synthesized and not laid out.
 
 The table below gives the faults.
 
@@ -153,52 +192,69 @@ resetx-selftest      No reset on the ``win_off_ok`` register    ``win_off_ok`` u
 5 Results
 =========
 
-The commands below were run on the current netlists (top 7,086
-flip-flops, bank 5,103). Each simulation compiles and runs in one step,
-and the self-tests include two syntheses.
+The commands below were run on the final netlists of the layout of
+commit cb2b3e6 in the build folder, whose SHA-256 digests begin with
+461c1e560d7abf34 (top) and a180e9cf3f2bb6de (bank). Each simulation
+compiles and runs in one step, and the time of each self-test includes
+the synthesis of its faulty top. The logs are written to
+``build/sim/final``, and to ``build/sim/synth`` for the synthesized
+netlists.
 
 ===================================== ========= ===================================================
 Command                               Time      Result
 ===================================== ========= ===================================================
-``make powerdown``                    50 s      Pass. 3,495 quads, 13,980 lanes, 132 zero lanes
-                                                in 50 quads at the loss, 3,099 line requests,
-                                                1,926 gathers, 5,356 cycles of all-known checks
-``make powerdown POWERDOWN_SEED=2``   50 s      Pass. 3,548 quads, 249 zero lanes in 82 quads
-``make resetx``                       1 s       Fail (section 6)
-``make powerdown-selftest``           35 s      Pass, the check fails as expected
-``make resetx-selftest``              35 s      Pass, the check fails as expected
+``make powerdown``                    64 s      Pass. 3,495 quads, 13,980 lanes, 132 zero lanes in
+                                                50 quads at the loss, 3,099 line requests, 1,926
+                                                gathers, 5,356 cycles of all-known checks
+``make powerdown SIM_STAGE=synth``    87 s      Pass on the synthesized netlists, with the same
+                                                counts
+``make resetx``                       3 s       Pass, 6,402 output checks over 763 cycles
+``make powerdown-selftest``           72 s      Pass, the check fails as expected
+``make resetx-selftest``              18 s      Pass, the check fails as expected
 ===================================== ========= ===================================================
 
-The lines below are from the power-down log of seed 1.
+The lines below are from the power-down log.
 
 .. code-block:: text
 
-   INFO 365 storage flip-flops of the top still unwritten at the first rail drop
-   INFO 12131 of 20412 bank flip-flops unknown after the rail drop
-   INFO rail loss at 5073.942 ns with 47 quads in the block
    INFO 17581 of 20412 bank flip-flops unknown after the rail drop
+   COUNTS quads accepted 3495, delivered 3495 (50 in the block at a rail loss), lanes checked 13980, zero lanes 132
+   COUNTS line requests 3099, gathers 1926, ring accesses 64, cycles checked for unknowns 5356 (436 outputs and 7088 top flip-flops each), rail-off cycles 1486 with bank outputs unknown in 1486
    POWERDOWN PASS: 3495 quads in order through a switch-off and a rail loss, no unknowns
+
+No top flip-flop turned unknown, no control output was unknown, every
+quad left in order, and every lane that was not zeroed by the loss
+carried its texel. The quad and request counts equal those of the
+synthesized netlists at the same seed.
 
 6 Findings
 ==========
 
-``l1_req_gather`` is unknown from power-up until the first request is
-loaded, because the request register's gather bit (``req_gather_q`` in
-``lsw_l1_port``) has no reset. The reset testbench reports it at
-2.000 ns, during ``rst_n``, and for 30 cycles after ``rst_n`` rises.
-An L1 that qualifies the bit with ``l1_req_valid`` is not affected,
-but the output is not known after reset, so ``make resetx`` fails
-until the bit is reset.
+The first run on the final netlists failed with 5,517 errors, every one
+on ``scan_out``. Scan insertion had joined each chain's last register
+straight to its port, and no chain register has a reset, so the port
+was unknown in functional mode until that register was first written,
+and after every re-power of the banks. The table below gives the chain
+ends that were seen unknown, where b is the bank's index.
 
-.. code-block:: text
+============= ============================================ ================================
+Ports         Last register                                Unknown
+============= ============================================ ================================
+4b            Bank ``ins_offset_q[1]``                     While the clamps are open, until
+                                                           the register is written after
+                                                           each power-up
+4b+1 to 4b+3  Bank ``u_extract.line_q`` bits 313, 422      The same
+              and 563
+16, 17        Top ``u_egress.next_q`` (storage list)       Until the link is first written
+18 to 21      Top ``u_egress.out_payload``,                From reset until the first write
+              ``u_egress.out_texel`` and
+              ``u_gather.stage_word_q`` bits
+============= ============================================ ================================
 
-   ERROR at 2.000 ns (cycle 2, power-up): l1_req_gather during rst_n is unknown
-   ERROR at 62.000 ns (cycle 62, after power-up): l1_req_gather is unknown
-   RESETX FAIL: 89 errors
-
-No unknown value reached an output or a top flip-flop in either
-power-down run, and every lane that was not zeroed by the loss carried
-its texel.
+Scan insertion now joins each chain's last register to its port through
+an AND gate with ``scan_en`` at both levels, so a scan output is 0
+outside shift, as it was in the synthesized netlists. The scan shift
+simulation and the floorplan check follow the chains through that gate.
 
 7 Limits
 ========
@@ -206,12 +262,19 @@ its texel.
 The simulations leave the following unchecked:
 
 * Delays. The runs are zero-delay, so the skew between the raw
-  ``win_pgood`` and the clamp gates, and a rail that fails before
-  ``win_pgood`` falls, are not simulated. The rail and ``win_pgood``
-  fall in the same time step.
+  ``win_pgood`` and the clamp gates, a word torn at the clamps as they
+  close, a rail that fails before ``win_pgood`` falls, glitches on the
+  clamp enable and the regulator's reaction time of up to 200 ns are
+  not simulated. The rail and ``win_pgood`` fall in the same time step.
+  The bound of one ``clk`` period on the raw ``win_pgood`` paths is
+  checked by timing analysis only.
+* The rail itself. Bank outputs turn unknown at once and come back at
+  once. A slow decay, in which the outputs pass through valid levels,
+  and the current that a powered-down bank draws from its inputs are
+  not modelled.
 * Part of the bank state. Registers that the unknown clock pulses do
   not reach come back with their values from before the loss (8,281 of
-  20,412 after the switch-off, 2,831 after the loss in seed 1).
+  20,412 after the switch-off, 2,831 after the loss).
 * Scan. ``scan_en`` and ``scan_mode`` are held at 0, so the open clamps
   of scan mode are not exercised.
 * The L1. Returns come at one fixed latency, and no gather comes back
