@@ -89,7 +89,7 @@ the test or run that covers each fix and its result.
      - Serious
      - scan_mode holds the clamps open. Scan test runs with VDD_WIN up.
      - Scan shift simulation through every chain
-     - Pass: 24 of 24 chains on the placed databases; with the clamps held closed the bank chains read zeros
+     - Pass: 24 of 24 chains (make signoff at commit 06d339f); with the clamps held closed the bank chains read zeros
    * - R8
      - A bank of 100 um by 60 um at 48% utilization. About 5,400 scan
        registers take 92% of the cell area left after the macros.
@@ -107,7 +107,7 @@ the test or run that covers each fix and its result.
        quad-store macros sit out of the bus band, and the 12 um limit
        applies to channels.
      - Global route of the top with its overflow and congestion map
-     - Spine of 66.4 um. With the memories under the banks' line pins the global route stands 179 tracks over the adjusted capacity (peak 5 in a gcell), and the detailed route ends with 0 markers (commit 945408e)
+     - Spine of 66.4 um. With the memories under the banks' line pins and the final power grid, the global route stands 116 tracks over the adjusted capacity, all with free tracks, and the detailed route ends with 0 markers (make signoff at commit 06d339f)
    * - M1
      - The rail was never removed, so win_pgood never rose again and the
        block stayed in bypass.
@@ -137,7 +137,7 @@ the test or run that covers each fix and its result.
      - Power is averaged over the steady window (steady_start_ns to
        steady_end_ns).
      - Sign-off power and ir at both levels
-     - Bank power passes over the window 1,415 to 3,415 ns
+     - Pass: both levels take power over the window 1,415 to 3,415 ns of the workload run, 2,000 cycles at one line read and four texels a cycle (bank 33.1 mW, top 196.7 mW, make signoff at commit 06d339f)
    * - M5
      - About 1,350 pins on the bank's spine edge and about 198 egress
        pins at a 12 um channel mouth exceed two-track spacing on one
@@ -152,7 +152,7 @@ the test or run that covers each fix and its result.
      - Minor
      - Bump rows are aligned so that the spine holds VDD bumps.
      - Top IR drop run
-     - Not measured: the top's ir check stops on a locked limit (pending list)
+     - Pass: the spine holds four of the six VDD bumps, one of them over the east memories and the L1 port; top drop VDD 1.52%, VDD_WIN 1.23%, VSS 1.63% of 1.8% (make signoff at commit 06d339f)
    * - M7
      - The issue register cannot load at edge 7 from a set entry written
        at edge 6.

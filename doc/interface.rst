@@ -599,8 +599,8 @@ any order the block produces is correct, and a test must accept it.
        conflict drain"), reference model
    * - No free line slot or node in a bank
      - The bank's inserts wait until a line's last node is extracted
-     - ``test=exhaust`` ("took 160 lines", and "node capacity" with 68
-       to 80 quads taken)
+     - ``test=exhaust`` ("took 160 lines", and "node capacity" with
+       exactly the 72 quads a bank that the reference model gives)
    * - All 128 quad tags in use
      - in_ready low until a quad leaves
      - ``test=exhaust`` ("tag exhaustion", 128 to 135 quads held)
@@ -628,8 +628,9 @@ any order the block produces is correct, and a test must accept it.
    * - Release of a wave's head in the cycle in which a quad of the same
        wave is appended
      - Leave in acceptance order
-     - Unchecked. ``test=workload`` runs the case, but not the cycle
-       that leaves a stale second tag in the wave's release list
+     - ``test=release`` (every wave's release in the cycle of its next
+       append, and lists of six released while two more arrive),
+       reference model ("expected quad")
    * - Quads of different waves
      - Order free
      - Order free. The reference model accepts any
@@ -878,6 +879,3 @@ The rules below have no check that compares their outcome.
    * - Rail loss during the drain of bypass quads in a restart
      - 5.4, 6
      - No run, and no netlist simulation, drops the rail then
-   * - Release and append in one wave's list in one cycle
-     - 6
-     - The cycle that leaves a stale second tag is not reached
