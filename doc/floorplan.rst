@@ -26,7 +26,9 @@ the width. That ratio gives the top level a shape of about 3:2 (section
 the clock gets a buffer before the outline is derived, because the swap
 adds 13.1% to the synthesized cell area and the port buffers another
 3.5%. A margin of 1.08 is kept between the die and the core on every
-side. The table below gives the derivation for the current netlist.
+side. The table below gives the derivation for the netlist of ``make
+signoff`` at commit 06d339f, with the utilisation after placement from
+the floorplan check of that run.
 
 ============================== ================
 Item                           Value
@@ -38,14 +40,15 @@ Register files                 749 um2
 Core area at 48%               8,492 um2
 Core, height 0.47 x width      134.4 x 63.2
 Die, snapped                   136.944 x 65.340
-Utilisation after placement    49.2%
+Utilisation after placement    49.3%
 ============================== ================
 
 The width is snapped to 0.432, where the site and the M3 and M5 tracks
 meet, so that the mirrored copies keep their pins on the top's tracks.
-The height is snapped to two rows. The clock tree and the repairs bring
-the utilisation to 54.1% at the global route, and the hold buffers of
-the last repair to 54.4% (26,826 cells with the taps).
+The height is snapped to two rows. In the same run the clock tree and
+the repairs bring the utilisation to 53.8% at the global route, and the
+hold buffers of the last repair to 54.2% as sign-off counts it (25,347
+cells without taps and fill).
 
 2.2 Register files
 ------------------
@@ -97,7 +100,7 @@ The line group fills a third of the M3 and M5 tracks of its stretch.
 2.4 Power grid
 --------------
 
-The bank routes on M1 to M6. Its grid is given below. The straps of M6
+The bank's grid is given below. The straps of M6
 are the supply pins VDD and VSS, which the top joins to VDD_WIN and VSS.
 Each register file has a grid of its own over the file and its halo,
 whose M5 straps cross the file's M4 rails every 1.08 and meet the M6
@@ -134,18 +137,19 @@ The constraints are read again once the tree stands, so that the port
 delays count from the register nearest the mean clock arrival. Setup
 and then hold are repaired at both corners.
 
-The table below gives the tree at the slow corner.
+The table below gives the tree at the slow corner, as the tree builder
+reported it in ``make signoff`` at commit 06d339f.
 
 ============================== ==========================================
 Item                           Value
 ============================== ==========================================
 Sinks                          5,103 flip-flops, 148 clock gates
-Clock buffers                  176 in 5 levels
-Latency                        182 to 199 ps
-Skew                           17 ps
+Clock buffers                  158, 5 to 6 levels from the root
+Latency                        183 to 201 ps
+Skew                           18 ps
 Largest slew at a register     35 ps
-Clock wire                     7,932 um
-Register file clock buffers    3, beside leaves 5 to 23 from a register
+Clock wire                     8,016 um
+Register file clock buffers    3, beside leaves 5 to 23 um from a register
 ============================== ==========================================
 
 Hung on a register's leaf net itself, a register file's two clock pins
@@ -155,7 +159,8 @@ paths carry a slew limit of 45 ps at the slow corner as well.
 
 Every input port has a hold requirement of its own at a minimum input
 delay of 0, and each register file input needs 50 ps of hold, so hold
-repair adds 4,569 buffers to the bank. The hold margin is 20 ps,
+repair adds 4,407 buffers to the bank in the same run, 3,907 of them
+after the clock tree. The hold margin is 20 ps,
 because sign-off can choose a reference register for the port delays
 16 ps away from the flow's choice, and flat timing at the top reads hold
 in a bank up to 6 ps worse.
@@ -163,38 +168,42 @@ in a bank up to 6 ps worse.
 2.6 Routing
 -----------
 
-Signals are routed on M2 to M6 and reach pins down to M1, with the
-clock on M4 to M6. The global route takes a fifth of every layer's
+Signals are routed on M2 to M6, with the clock on M4 to M6. The router
+reaches the cells' M1 pins by vias and runs no wire on M1, as at the
+top, where a wire along an M1 pin broke V0.M1.AUX.3 in a second draw of
+sign-off's DRC windows. The global route takes a fifth of every layer's
 capacity off for the detailed router. A last stage extracts the routed
 bank, repairs timing and hold, and routes the changed nets again. The
 fill cells of all three threshold flavours then close the rows. The
-table below gives the routed bank.
+table below gives the routed bank of ``make signoff`` at commit 06d339f,
+from the layout logs and the bank's sign-off.
 
 ============================== ============
 Item                           Value
 ============================== ============
 Global route overflow          0
-Wire, routed                   140,036 um
-Vias                           250,864
+Wire, routed                   139,685 um
+Wire on M1                     0 um
+Vias                           250,971
 Router markers at the end      0
-Placed cells, sign-off         25,549
-Cell area, sign-off            3,849 um2
-Utilisation, sign-off          54.4%
+Placed cells, sign-off         25,347
+Cell area, sign-off            3,829 um2
+Utilisation, sign-off          54.2%
 ============================== ============
 
 The bank passes the sign-off checks of slack, electrical limits, clock
 tree, placement and routing. The table below gives its timing as
-sign-off reads it, in the func mode.
+sign-off read it in that run, in the func mode.
 
 ============================== ============ ============ ============
 Figure                         Slow         Typical      Fast
 ============================== ============ ============ ============
-Worst setup slack              +89.9 ps     +185.6 ps    +234.3 ps
-Worst hold slack               +50.8 ps     +30.4 ps     +19.3 ps
+Worst setup slack              +103.7 ps    +202.6 ps    +244.6 ps
+Worst hold slack               +52.3 ps     +30.5 ps     +19.4 ps
 ============================== ============ ============ ============
 
-The clock arrives 170 ps after the clock pin on average at the slow
-corner, with 19 ps of skew between registers and 25 ps of slew at the
+The clock arrives 176 ps after the clock pin on average at the slow
+corner, with 20 ps of skew between registers and 26 ps of slew at the
 clock pins at the typical corner.
 
 2.7 Views
@@ -288,14 +297,18 @@ M5, whose M4 landing extends past the pin and stands 24 nm from the end
 of one of the memory's own M4 supply rails, where wide metal needs 72 nm.
 M4 takes no wire across its direction, so no other way in is legal.
 
-The table below gives their places.
+The table below gives their places in the final top of ``make signoff``
+at commit 06d339f. With the core's M5 straps at 5.4 (section 3.4) in
+place of the first grid's 10.8, the rule for the pin edges moved
+u_payload 2.592 to the west and both quad store halves 2.592 to the
+east.
 
 ========== =========== ================
 Instance   Orientation Origin
 ========== =========== ================
-u_payload  MY          84.672, 83.904
-u_quad_hi  MY          235.872, 83.904
-u_quad_lo  MY          257.472, 83.904
+u_payload  MY          82.080, 83.904
+u_quad_hi  MY          238.464, 83.904
+u_quad_lo  MY          260.064, 83.904
 ========== =========== ================
 
 A soft blockage 4.0 wide lies along each memory's pin edge. The request
@@ -325,87 +338,113 @@ ring     ring_*, win_*                           95    North edge, centre
 3.4 Power grid and bumps
 ------------------------
 
-The top routes signals on M1 to M7 and uses M8 and M9 for power only. Its
-own grid on VDD covers the spine and the channels. Over each bank a grid
-of its own carries VDD_WIN and VSS, from M9 down through M7 straps to
-the bank's M6 pins. The straps are listed below.
+The top routes signals on M2 to M7 and uses M8 and M9 for power only.
+Its own grid on VDD and VSS covers the spine and the channels. Over each
+bank a grid of its own carries VDD_WIN and VSS, from M9 down through M7
+straps to the bank's M6 pins. The core grid and the bank grids lay their
+M8 and M9 straps on one pattern: six pairs of 2 um straps a bump pitch,
+one pair straddling each bump row and column, so that a bank's straps run
+on in line with the core's. The straps are listed below.
 
 ===== ============ ======= ======= ====== ====================================
 Layer Grid         Width   Spacing Pitch  Nets
 ===== ============ ======= ======= ====== ====================================
 M1    Top          0.018   ...     0.54   VDD, VSS rails
 M2    Top          0.018   ...     0.54   VDD, VSS rails
-M5    Top          0.120   0.072   10.8   VDD, VSS
-M6    Top          0.288   0.096   10.8   VDD, VSS
+M5    Top          0.120   0.072   5.4    VDD, VSS
+M6    Top          0.288   0.096   5.4    VDD, VSS
+M7    Top, bank    0.544   0.400   5.4    VDD, VSS; VDD_WIN, VSS over banks
 M5    Memory       0.120   0.420   1.08   VDD, VSS across the rails
-M7    Top, bank    0.544   0.800   10.8   VDD, VSS; VDD_WIN, VSS over banks
-M8    Top, bank    1.6     2.4     40     Pair on each bump row
-M9    Top, bank    1.6     2.4     40     Pair on each bump column
+M6    Memory       0.288   1.332   3.24   VDD, VSS
+M7    Memory       0.544   1.616   4.32   VDD, VSS
+M8    Top, bank    2.0     1.333   6.667  Six pairs a bump pitch
+M9    Top, bank    2.0     1.333   6.667  Six pairs a bump pitch
 ===== ============ ======= ======= ====== ====================================
 
-The M5 and M6 straps of the top stand twice as far apart as the bank's,
-because in the spine these layers carry the wires from the banks' pins.
-With the bank's pitch of 5.4, a first detailed route of the top left
-3,590 markers, most of them at the banks' pin edges between signal
-wires and the straps. The M5 straps of the spine also end 1.08 short of
-each bank's pin edge. Where a strap ran on to the edge over the track
-of a bank's M5 pin, the pin had no way out but a via up to M6 inside
-the bank, which shorted to the bank's obstruction.
+The 2 um straps are the widest that the kit's rules allow on M8 and M9,
+and a pair per 6.667 um gives each net 30% of both layers. The lower
+straps stand at the bank's pitch. A first grid with M5 and M6 at 10.8,
+which left the spine's M5 to the banks' pin wires, dropped most of its
+voltage in the rails, the vias from M2 to M6 and the M5 straps. Each
+memory draws about 8.6 mW through its M4 rails, so M6 and M7 straps of
+its own carry that current to the M8 straps above.
 
-Vias between M6 and M7 use a cut pitch of 0.078, and vias between M8 and
-M9 a cut pitch of 0.114, to meet the via spacing rules of the kit. The
-M8 and M9 straps of the top stop short of each bank's grid. Ground
-straps that end in line across that gap are joined on the same layer,
-so that VSS is one net in metal.
+The M5 straps of the spine end 1.08 short of each bank's pin edge, so
+that a bank's M5 pins have a way out. Over a memory's pin keep-out they
+run on: held off it, they left the cells placed there 15 to 16 mV of
+drop. The rows beside a bank's pin edge, whose rails would meet
+no M5 strap, are cut at the bank's sides, since cells there drew their
+ground along 100 um of rail. No M7 strap runs into the 1.08 gaps
+between a bank and the core's edge. Vias between M6 and M7 use a cut
+pitch of 0.078, and vias between M8 and M9 one of 0.114, to meet the
+via spacing rules of the kit. The grid generator's channel repair draws
+thin M8 and M9 straps beside the banks at the core's edge, closer to each
+other than the rules allow long shapes, and the grid script removes them
+with their vias.
 
-The four VDD_WIN grids are joined in metal as well, because the grid
-check takes a net with parts cut off from the rest as failed, even
-where each part has bumps of its own. Straps midway between the bump
-lines, where the other grids have no strap on the same layer, carry the
-window rail across the gaps: on M9 across the spine, from the last M8
-window strap of each north bank to the first one of the south bank
-below it, and on M8 across the centre channel, between the M9 window
-straps of the two banks of a row. The table below lists them.
+The core's M8 and M9 straps stop a spacing short of each bank's grid.
+Ground straps that end in line across that gap are joined on the same
+layer, 0.1 um proud of both, since the two grids' straps lie a few
+nanometres apart. The four VDD_WIN grids are joined in metal as well,
+because the grid check takes a net with parts cut off as failed. A few
+lanes of the shared pattern, midway between bump lines, carry the window
+rail in place of VDD: on M9 across the spine between the banks of a
+column, and on M8 across the centre channel between the banks of a row.
+The table below lists them.
 
 ======= ===== ====== =====================================
-Bridge  Layer Count  Span
+Lane    Layer Count  Span
 ======= ===== ====== =====================================
 Spine   M9    7      u_bank0 to u_bank2, u_bank1 to u_bank3
 Centre  M8    2      u_bank0 to u_bank1, u_bank2 to u_bank3
 ======= ===== ====== =====================================
 
-Each bridge meets the straps at its ends with one M8 to M9 via of the
-grid's own array. The grid generator reports 35 M8 to M9 vias as failed
-by overlap. Each of them lies on a crossing that already holds a via,
-where a bump pin meets its strap, and a count of the crossings of M8
-and M9 straps of one net that hold no via gives 0 on VDD, VDD_WIN and
-VSS, so no via is missing. After the bridges all three nets pass the
-grid check, in the flow and in sign-off.
-
 The bumps stand on a 40 um pitch, in rows and columns that run out from
 the middle of the spine and of the centre channel. Their nets alternate
-along rows and columns, and the bump where the middle row and column
-cross is a VDD bump. A power bump over a bank is a VDD_WIN bump. Each
-bump is a pin of its net on M9, on its own strap under the 16 um pad.
-A VDD_WIN pin ends at its bank's edge, as its strap does, since the
-router takes pin metal beyond the strap as a port that is not drawn.
+along rows and columns, and a power bump over a bank is a VDD_WIN bump.
+The bump where the middle row and column cross is a VSS bump, which puts
+a VDD bump over the east memories and the L1 port, where the top draws
+26 of its 63 mW; in the other phase that end lay 40 um from its nearest
+VDD bump. Each bump is a pin of its net on M9, on the two straps of its
+net under the 16 um pad, and each pin piece covers exactly its strap.
 The table below counts the bumps.
 
 ======= ===================== ======
 Net     Bumps                 Count
 ======= ===================== ======
-VDD     Spine and channels    5
+VDD     Spine and channels    6
 VDD_WIN Over the banks        12
-VSS     All                   18
+VSS     All                   17
 ======= ===================== ======
 
 The columns stand at x = 27.74 + 40k (k = 0 to 6), and the rows at
 y = 20.71 + 40k (k = 0 to 4).
 
-Sign-off judges the top's drop at the bumps. Its configuration lists,
-for each bump, six feed points on M9, three along each of the two
-pieces of the bump's pin, which ``flow/top/bump_sources.py`` writes from
-the final DEF (``make top-power-sources``).
+Sign-off judges the drop at the bumps, with sixteen feed points a bump,
+one every 2 um along each pin piece, which ``flow/top/bump_sources.py``
+writes from the final DEF (``make top-power-sources``). Peak draw is
+full-rate sorting. The power of both levels is averaged over the
+workload run's steady window (``steady_start_ns`` to ``steady_end_ns``),
+2,000 cycles in which the block accepts a quad and issues a line every
+cycle, after the warm-up and before the drain, and every IR figure is
+taken at that power. The table below gives the drop of each level on
+each rail, from the runs that runs/ names.
+
+===================== ========= ========= ========= ==============
+Level                 VDD       VDD_WIN   VSS       Limit
+===================== ========= ========= ========= ==============
+lsw_bank (own rail)   ...       0.39%     0.40%     0.6%
+lsw_top               1.52%     1.23%     1.63%     1.8%
+Sum                   1.52%     1.62%     2.03%     2.4%
+===================== ========= ========= ========= ==============
+
+The bank's rail VDD is VDD_WIN at the top, so the bank's 0.39% adds to
+the top's VDD_WIN drop. The figures come from ``make signoff`` at commit
+06d339f, and the sum is the project's IR split check (``make check-ir``).
+The worst nodes of the top lie east of the quad-store memories, at
+(258.8, 96.7) on VSS and (231.1, 69.4) on VDD. The record "Top grid
+against the drop at the bumps" gives the three grids that led to this
+one, from 30.0% on VSS at the first measurement.
 
 3.5 Clock tree
 --------------
@@ -414,30 +453,32 @@ The top's tree is built like the bank's, with the same buffers, wire
 estimate and slew limit, and the three memories' clock pins get their
 own buffers beside a register leaf in the same way. The banks are sinks
 of the tree behind the bank clock gate ``u_bank_cg``. Their Liberty
-views give the tree's own latency inside the bank (202 to 247 ps at the
-slow corner, 116 to 139 ps at the fast one), so the tree reaches their
-clock pins that much ahead of the top's registers. The table below gives
-the trees at the slow corner, as the tree builder reported them on the
-present top (commit 945408e and later).
+views give the tree's own latency inside the bank (162 to 212 ps at the
+slow corner and 97 to 126 ps at the fast one, for a rising clock at a
+transition of 20 ps), so the tree reaches their clock pins that much
+ahead of the top's registers. The table below gives the trees at the
+slow corner, as the tree builder reported them in ``make signoff`` at
+commit 06d339f.
 
 ============================== ================= =================
 Item                           clk               ring_clk
 ============================== ================= =================
 Sinks                          7,030             62
-Clock buffers                  285               4
-Latency at the sinks           169 to 371 ps     74 to 75 ps
-Largest slew at a register     35 ps             31 ps
-Clock wire                     14,411 um         188 um
+Clock buffers                  394               9
+Latency at the sinks           159 to 373 ps     113 to 116 ps
+Largest slew at a register     35 ps             29 ps
+Clock wire                     14,509 um         252 um
 ============================== ================= =================
 
-Sign-off's clocks check, on the routed top of the clean run (record
-"Both levels: make signoff from a clean checkout"), reads 32 ps of skew
-among the registers and 332 ps of latency.
+Sign-off's clocks check on the routed top of the same run reads 28 ps
+of skew among the registers and a mean latency of 341 ps at the slow
+corner.
 
 The spread of the clk latencies counts the bank pins, which are reached
-early on purpose. Hold repair adds about 4,400 buffers, most of them at
-the memories' inputs and at the inputs of the banks, whose views ask
-for the hold that the bank's own input ports need.
+early on purpose. Hold repair adds 7,073 buffers in the same run, 4,390
+of them after the clock tree, most of them at the memories' inputs and
+at the inputs of the banks, whose views ask for the hold that the
+bank's own input ports need.
 
 3.6 Routing
 -----------
@@ -447,40 +488,47 @@ east-west traffic has only M2, M4 and M6, so the global route takes a
 tenth of M4 and M6 off for the detailed router, a fifth of M3, M5 and M7
 and 0.3 of M2, which keeps room for pin access. With a fourth off every
 layer the global route overflowed by 931 tracks on M2, M4 and M6, and
-by 25 with the present values.
+by 116 with the present values in ``make signoff`` at commit 06d339f.
 
-The M5 and M6 straps of the spine at half the bank's density and the
+In an earlier top, M5 and M6 straps at half the bank's density and the
 banks' pins on two layers (section 2.3) each took about a third of the
 markers off the first detailed route. The memories' pins and the banks'
 pin edges held the rest until the memories moved (section 3.2). The
-router keeps to the tracks with its standard options, on eight pinned
-threads, and runs no wire on M1: it reaches the cells' M1 pins by vias,
-as the platform's flow does. Allowed M1, it ran 22,642 short wires
-there, and one that ran along an OR2x2's pin from via to via broke
-V0.M1.AUX.3 beside the cell's V0 (runs record "Both levels: make
-signoff from a clean checkout", section 4). The table below gives the
-present top (commit bbf467a).
+final grid has its M5 and M6 straps at the bank's pitch again, with the
+spine's M5 straps ending short of the banks' pin edges (section 3.4),
+and its first detailed route ended with no marker. The router keeps to
+the tracks with its standard options, on eight pinned threads, and runs
+no wire on M1: it reaches the cells' M1 pins by vias, as the platform's
+flow does. Allowed M1, it ran 22,642 short wires there, and one that ran
+along an OR2x2's pin from via to via broke V0.M1.AUX.3 beside the cell's
+V0 (runs record "Both levels: make signoff from a clean checkout",
+section 4). The table below gives the top of ``make signoff`` at commit
+06d339f, from its layout logs and the congestion map of its global
+route.
 
-============================== ============
-Item                           Value
-============================== ============
-Cell area, detailed route      7,159 um2
-Global route overflow          179 tracks
-Peak overflow of a gcell       5 tracks
-Worst setup, global route      +6.9 ps
-Worst hold, global route       +10.1 ps
-Router markers, first call     0 (38 s)
-Markers after the last stage   0
-============================== ============
+================================= ============
+Item                              Value
+================================= ============
+Cell area, detailed route         7,187 um2
+Global route overflow             116 tracks
+Overflow after the repairs        458 tracks
+Peak of a gcell, after repairs    15 tracks
+Worst setup, global route         +1.1 ps
+Worst hold, global route          +10.0 ps
+Router markers, first call        0 (45 s)
+Markers after the last stage      0
+================================= ============
 
 The overflow of the global route is counted against the capacity left
-after the adjustments, and every edge still has free tracks.
+after the adjustments, and every edge still has free tracks. The
+repairs after the global route add buffers, and their nets are routed
+again incrementally.
 
 The extraction refuses a layout with shorts. Where the route does not
 close, the last stage leaves the top's timing as the global route left
-it, and no SPEF of the top is written. On the present top it extracts,
-and its repair on extracted wires left setup at +2.0 ps and hold at
-+11.1 ps by the flow's reckoning.
+it, and no SPEF of the top is written. The top of the same run
+extracts, and its repair on extracted wires took setup from +16.7 to
++20.0 ps and hold from +8.7 to +10.4 ps by the flow's reckoning.
 
 3.7 Views
 ---------
@@ -498,15 +546,17 @@ after the floorplan, except the first stages of the synchronizers. The
 chains are stitched in order of location after a first global
 placement. Each chain stays within one clock, and since the scan cells
 have only an inverted output, every chain inverts between its cells.
-Each chain starts and ends at a buffer beside its ports, the port's own
-buffer where it has one. The chain lengths of the current netlists are
-given below.
+Each chain starts at a buffer beside its scan input and ends at an AND
+gate with ``scan_en`` beside its scan output, followed by the port's own
+buffer where it has one, so that the output stays low outside shift. The chain lengths of the current netlists are
+given below, as the floorplan checks of ``make signoff`` at commit
+06d339f counted them.
 
 ======= ====== ======================= ============= ===============
 Level   Chains Ports                   Longest chain Load at 100 MHz
 ======= ====== ======================= ============= ===============
 Bank    4      scan_in/scan_out[3:0]   1,276         12.8 us
-Top     7      scan_in/scan_out[22:16] 1,003 (clk)   10.0 us
+Top     7      scan_in/scan_out[22:16] 1,004 (clk)   10.0 us
 Top     1      scan_in/scan_out[23]    56 (ring_clk) 0.6 us
 ======= ====== ======================= ============= ===============
 

@@ -16,10 +16,16 @@ so a chain of n flip-flops inverts when n is odd. The bank chains pass
 through the top from ``scan_in[4b+c]`` to ``u_bank<b>.scan_in[c]``, and
 from ``u_bank<b>.scan_out[c]`` through the clamp gate to
 ``scan_out[4b+c]``. The clamps are open while ``scan_mode`` is high.
+The last flip-flop of each chain drives the chain's scan output through
+an AND gate with ``scan_en``, inside the bank for the bank chains and in
+the top for the top's own, so every ``scan_out`` of the block is 0
+outside shift.
 
-The table below gives the chains of the current layouts. The lengths
-are those traced in the placed and globally routed databases of both
-levels and in the bank's final database, which agree.
+The table below gives the chains of the final design. The lengths are
+those that ``make scan`` traced in ``make signoff`` at commit 06d339f,
+in the placed databases of both levels, and that the floorplan checks
+of the same run counted. The final databases of that run give the same
+chains (section 2.3).
 
 =========== ============ ====== ======== ========== =======
 Level       Ports        Chains Clock    Flip-flops Inverts
@@ -27,7 +33,8 @@ Level       Ports        Chains Clock    Flip-flops Inverts
 Bank        0 to 2       3      clk      1,276      no
 Bank        3            1      clk      1,275      yes
 Top, banks  4b to 4b+3   16     clk      as bank    as bank
-Top         16 to 22     7      clk      1,003      yes
+Top         16 to 21     6      clk      1,004      no
+Top         22           1      clk      999        yes
 Top         23           1      ring_clk 56         no
 =========== ============ ====== ======== ========== =======
 
@@ -49,7 +56,8 @@ the clock because its test enable is ``scan_en``.
 The netlist of each level is written from its stitched database in the
 router's shell (``scan/write_netlist.tcl``), which leaves out taps and
 fill and traces every chain from its ``scan_in`` port through SI pins,
-buffers and inverters to its ``scan_out`` port. At the top a chain is
+buffers and inverters, and through the AND gate with ``scan_en`` at its
+end, to its ``scan_out`` port. At the top a chain is
 traced into a bank pin, continued with the bank's own chain table, and
 from the bank's scan output through the clamp logic, which synthesis
 merges with the enable. A chain that branches, loops or ends elsewhere
@@ -73,7 +81,8 @@ by that length and has no unknown value.
 
 The make targets below run the simulation. ``SCAN_STAGE`` names the
 layout stage whose databases are read (default ``4_place``, any stage
-from ``3_global_place``, or ``final``). Each run takes under 5 s.
+from ``3_global_place``, or ``final``). Each run took 6 s at most in
+``make signoff`` at commit 06d339f.
 
 =================== ==========================================================
 Target              Runs
@@ -87,13 +96,14 @@ scan-selftest       Both self-tests of section 2.4
 2.3 Results
 -----------
 
-``make scan`` passed on ``build/bank/layout/4_place.odb`` with
-``build/top/layout/4_place.odb``, and on both ``6_global_route``
-databases, which hold the clock trees and the repair buffers. The bank
-alone also passed on ``build/bank/final/lsw_bank.odb``. The top has no
-final database yet, so the routed top is not simulated. The table below
-gives the top's run on the placed databases, which lists every chain of
-both levels.
+``make scan``, which ``make signoff`` runs on the placed databases
+(``build/bank/layout/4_place.odb`` with ``build/top/layout/4_place.odb``),
+passed at commit 06d339f, 4 of 4 chains on the bank alone and 24 of 24
+on the top. The same simulation on the final databases of that run,
+which hold the clock trees, the repair buffers and the routes
+(``make scan SCAN_STAGE=final``), passed 4 of 4 and 24 of 24 with the
+same lengths, so the routed top is simulated as well. The table below
+gives the top's run, which lists every chain of both levels.
 
 ================ ================ ====== ======== ======= ======= ======
 Ports            Path             Length Measured Inverts Unknown Result
@@ -102,7 +112,8 @@ Ports            Path             Length Measured Inverts Unknown Result
 12-14            through clamps
 3, 7, 11, 15     Bank chain 3     1,275  1,275    yes     0       pass
                  through clamps
-16 to 22         Top, clk         1,003  1,003    yes     0       pass
+16 to 21         Top, clk         1,004  1,004    no      0       pass
+22               Top, clk         999    999      yes     0       pass
 23               Top, ring_clk    56     56       no      0       pass
 ================ ================ ====== ======== ======= ======= ======
 
@@ -184,8 +195,8 @@ session that did not run.
 
 The results below come from three sets of databases. The final set is
 both levels' routed netlists with sign-off's extraction (``make
-flat-timing FLAT_STAGE=final``, which ``make signoff`` runs), on the top
-of commit bbf467a. The placed set is both levels' ``4_place``, with
+flat-timing FLAT_STAGE=final``), as ``make signoff`` ran it at commit
+06d339f. The placed set is both levels' ``4_place``, with
 parasitics estimated from placement and ideal clocks. The global set
 is the top's ``6_global_route``, with parasitics estimated from its
 global routes and propagated clocks, and
@@ -215,12 +226,12 @@ Global  win_off slow   -234.5    -244.2    -884    -933    5.2   13.9  13.1  83.
 Global  win_off fast   133.3     131.7     0       0       133.3 489.1 489.2 387.7
 Global  shift   slow   -3,473.0  -3,473.0  -53,860 -53,860 640.3 (1)   (1)   (1)
 Global  shift   fast   -3,243.9  -3,243.9  -51,382 -51,382 823.6 (1)   (1)   (1)
-Final   func    slow   15.0      3.0       0       0       15.0  58.0  58.6  82.0
-Final   func    fast   155.3     148.5     0       0       155.3 492.2 492.1 389.8
-Final   win_off slow   15.0      3.0       0       0       15.0  58.0  58.6  82.0
-Final   win_off fast   155.3     148.5     0       0       155.3 492.2 492.1 389.8
-Final   shift   slow   622.9     622.9     0       0       622.9 (1)   (1)   (1)
-Final   shift   fast   817.9     817.9     0       0       817.9 (1)   (1)   (1)
+Final   func    slow   39.5      23.2      0       0       39.5  40.8  40.0  103.3
+Final   func    fast   153.0     143.1     0       0       153.0 455.7 455.0 379.5
+Final   win_off slow   39.5      23.2      0       0       39.5  40.8  40.0  103.3
+Final   win_off fast   153.1     143.2     0       0       153.1 455.7 455.0 379.5
+Final   shift   slow   650.6     650.6     0       0       650.6 (1)   (1)   (1)
+Final   shift   fast   836.2     836.2     0       0       836.2 (1)   (1)   (1)
 ======= ======= ====== ========= ========= ======= ======= ===== ===== ===== ======
 
 (1) The func figure plus the 9 ns that the shift period adds.
@@ -237,8 +248,8 @@ Placed  all     slow   18.8     18.8     128.2   99.2    52.4
 Placed  all     fast   0.4      1.7      56.9    41.1    0.4
 Global  all     slow   25.8     25.8     161.2   160.8   51.6
 Global  all     fast   8.4      10.4     65.6    65.5    20.0
-Final   all     slow   23.4     23.4     180.9   179.8   55.2
-Final   all     fast   10.5     10.5     72.7    72.3    19.5
+Final   all     slow   28.0     28.0     170.8   171.0   53.9
+Final   all     fast   10.2     10.2     75.7    75.8    19.4
 ======= ======= ====== ======== ======== ======= ======= =======
 
 The final set meets setup and hold in every mode at both corners, in
@@ -258,17 +269,19 @@ set in ps.
 ======= ====== ========= ====== ====== ======
 Corner  Side   Registers First  Last   Spread
 ======= ====== ========= ====== ====== ======
-slow    top    7,029     347.3  398.6  51.3
-slow    banks  20,424    330.2  384.4  54.2
-slow    both             330.2  398.6  68.4
-fast    top    7,029     205.2  240.7  35.5
-fast    banks  20,424    196.3  225.1  28.8
-fast    both             196.3  240.7  44.4
+slow    top    7,029     352.9  415.0  62.1
+slow    banks  20,424    329.5  375.3  45.8
+slow    both             329.5  415.0  85.5
+fast    top    7,029     207.5  238.7  31.2
+fast    banks  20,424    194.3  221.7  27.4
+fast    both             194.3  238.7  44.4
 ======= ====== ========= ====== ====== ======
 
-The insertion delay from the clk pin is thus 330 to 399 ps at the slow
-corner, and the banks' registers take their clock up to 17 ps before
-the top's, as the top's tree aimed (floorplan, section 3.5).
+The insertion delay from the clk pin is thus 330 to 415 ps at the slow
+corner. The banks' registers take their clock earlier than the top's,
+the first 23 ps and the last 40 ps before them at the slow corner,
+because the top's tree reaches the bank pins ahead of its own
+registers by the bank's internal latency (floorplan, section 3.5).
 
 3.3 Findings
 ------------

@@ -45,3 +45,19 @@ top_signoff_m2,bbf467a,top,signoff,6.0,0,10.5,,0,7223,whole run with --record: e
 top_drc_seed7b,bbf467a,top,signoff,,,,,0,,--only drc --seed 7: passes on the top without M1 wires (top_route_no_m1)
 bank_signoff_m2,1197cde,bank,signoff,82.4,0,19.5,0,0,3850,whole run in the working tree on the bank of dcc8a37: SIGNOFF PASS with lock and record (top_route_no_m1)
 top_levels_m2,1197cde,top,signoff,,,,,,,--only levels after the bank's whole run: passes (top_route_no_m1)
+top_ir_first,bbf467a,top,signoff,,,,,,,--only power and ir with the corrected lock: power 196 mW passes; drop VDD 25.67% VDD_WIN 5.01% VSS 29.99% of 1.8% (top_grid_drop)
+top_grid_dense,working tree after 9005b55,top,signoff,,,,,209,,dense M8/M9 and bump phase: --only power and ir VDD 1.85% VSS 2.44% VDD_WIN passes; router left 209 grid markers (top_grid_drop)
+top_grid_pins,cb2b3e6,top,signoff,,,,,48,,pins on straps and bank-edge ground bridges: VDD 1.74% VSS 2.35%; 48 minimum-step markers at the bridges fixed before the commit (top_grid_drop)
+clean_cb2b3e6_bank,cb2b3e6,bank,signoff,103.7,0,19.4,0,0,3829,make signoff from a clean clone with --record: SIGNOFF PASS (top_grid_drop)
+clean_cb2b3e6_top,cb2b3e6,top,signoff,12.6,0,10.2,,0,7293,make signoff from a clean clone: SIGNOFF OPEN on VSS drop 2.35% only; make scan failed on the new scan-out gate (fixed in 21b7a1c); flat setup +9.3 ps hold +10.2 ps (top_grid_drop)
+top_grid_m7,working tree after 21b7a1c,top,8_eco,19.7,0,10.8,,0,,flow slack at 8_eco; M7 straps 0.544 at 5.4 with --only power and ir: VDD 2.10% VSS 2.12% (top_grid_drop)
+top_grid_keepout,06d339f,top,8_eco,20.0,0,10.4,,0,,flow slack at 8_eco; M5 straps over the memory keep-outs with --only power and ir: VDD 1.52% (banks at Liberty power in that run) (top_grid_drop)
+drc_seed7_bank,06d339f,bank,signoff,,,,,0,,--only drc --seed 7 on the working-tree layout of the flow of 06d339f: passes on 36 of 98 windows (top_grid_drop)
+drc_seed7_top,06d339f,top,signoff,,,,,0,,--only drc --seed 7 on the working-tree layout of the flow of 06d339f: passes on 131 of 651 windows (top_grid_drop)
+clean_06d339f_bank,06d339f,bank,signoff,103.7,0,19.4,0,0,3829,make signoff from a clean clone with --record: SIGNOFF PASS; drop VDD 0.39% VSS 0.40% (top_grid_drop)
+clean_06d339f_top,06d339f,top,signoff,23.1,0,10.2,116,0,7266,make signoff from a clean clone with --record: every check passes; drop VDD 1.52% VDD_WIN 1.23% VSS 1.63%; failed only on the pending VSS row that nothing failed under (top_grid_drop)
+release_4814204_bank,4814204,bank,signoff,103.7,0,19.4,0,0,3829,make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS with the record compared (top_grid_drop)
+release_4814204_top,4814204,top,signoff,23.1,0,10.2,116,0,7266,make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS; drop VDD 1.52% VDD_WIN 1.23% VSS 1.63% (top_grid_drop)
+drc_seed7_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 7 on the release build: passes on 36 of 98 windows
+drc_seed7_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 7 on the release build: passes on 131 of 651 windows
+handoff_4814204,4814204,both,handoff,20.0,,,,,,make handoff on the release build: 26 views written and read back in 78 s; top timed from the bank's slow Liberty view +20.0 ps against sign-off's +23.1 ps
