@@ -194,7 +194,10 @@ resetx-selftest      No reset on the ``win_off_ok`` register    ``win_off_ok`` u
 
 The commands below were run on the final netlists of the layout of
 commit cb2b3e6 in the build folder, whose SHA-256 digests begin with
-461c1e560d7abf34 (top) and a180e9cf3f2bb6de (bank). Each simulation
+461c1e560d7abf34 (top) and a180e9cf3f2bb6de (bank). The release run,
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+4814204, ran ``make powerdown`` and ``make resetx`` again on its own
+final netlists with the same result lines. Each simulation
 compiles and runs in one step, and the time of each self-test includes
 the synthesis of its faulty top. The logs are written to
 ``build/sim/final``, and to ``build/sim/synth`` for the synthesized

@@ -106,6 +106,15 @@ every rail, and the pending row that listed VSS was removed.
     drop/VDD_WIN pass 1.2274 % (at most 1.8), 8.59 mV at u_bank1 (221.4, 165.597)
     drop/VSS pass 1.6313 % (at most 1.8), 11.4 mV at rebuffer11716 (258.849, 96.66)
 
+The release run (``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit 4814204) gave the same lines, with the power check:
+
+::
+
+    PASS  power   annotated pass 100 % (at least 95), of 186858 pins
+                  total pass 196.7 mW on the run test=workload, mode func, corner TT
+    PASS  ir      3 of 3 items passed
+
 With the bank's 0.39% on its VDD and 0.40% on VSS, the two levels sum
 to 1.62% on the window rail and 2.03% on VSS, within the 2.4% at peak.
 The worst VSS node still lies east of the quad-store memories, with
