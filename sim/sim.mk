@@ -173,3 +173,35 @@ read-check: tests/bench.f tests/lsw_read_check.sv
 	  else grep -m 3 -E 'read enabled|BENCH FAIL' $$log; echo "read check $$run: FAIL"; failed=1; fi; \
 	done; \
 	[ -z "$$failed" ]
+
+# ============================================================================
+# Bench self-tests on broken RTL
+# ============================================================================
+
+# Each tests/cases/bench_NAME.patch breaks one rule in a scratch copy of
+# rtl/. Its header names the bench runs ('# run: +test=...', one line a
+# run) and the message that the bench must print ('# expect: REGEX'). A
+# self-test passes only when every run fails and one of them prints it.
+BENCH_FAULTS := $(patsubst tests/cases/bench_%.patch,%,$(sort $(wildcard tests/cases/bench_*.patch)))
+BENCH_FAULT_DIR := $(SIM_DIR)/bench_faults
+
+.PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_FAULTS))
+bench-selftest: $(addprefix bench-selftest-,$(BENCH_FAULTS))
+
+$(addprefix bench-selftest-,$(BENCH_FAULTS)): bench-selftest-%: tests/cases/bench_%.patch tests/bench.f
+	@dir=$(BENCH_FAULT_DIR)/$*; rm -rf $$dir; mkdir -p $$dir; \
+	cp -r rtl $$dir/rtl; \
+	patch -s -d $$dir/rtl -p1 < $< || { echo "SELFTEST FAIL $*: the patch does not apply"; exit 1; }; \
+	sed -e "s#^-y rtl#-y $$dir/rtl#" -e "s#^rtl/#$$dir/rtl/#" tests/bench.f > $$dir/bench.f; \
+	expect=$$(sed -n 's/^# expect: //p' $< | head -n 1); \
+	runs=$$(sed -n 's/^# run: //p' $<); \
+	[ -n "$$expect" ] && [ -n "$$runs" ] || { echo "SELFTEST FAIL $*: no '# run:' or '# expect:' line"; exit 1; }; \
+	index=0; seen=; \
+	while read -r run; do \
+	  index=$$((index + 1)); log=$$dir/run$$index.log; \
+	  timeout $(SIM_TIMEOUT) $(SIM) -f $$dir/bench.f --top lsw_tb $$run > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "SELFTEST FAIL $*: $$run passed on the broken design"; exit 1; fi; \
+	  grep -qE "$$expect" $$log && seen="$$run: $$(grep -m1 -E "$$expect" $$log | cut -c1-150)"; \
+	done <<< "$$runs"; \
+	[ -n "$$seen" ] || { echo "SELFTEST FAIL $*: no run printed '$$expect'"; exit 1; }; \
+	echo "SELFTEST PASS $*: $$seen"
