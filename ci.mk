@@ -13,7 +13,7 @@ CI_BANK_NETLIST := $(CI_DIR)/placed/lsw_bank.v
 # they run beside the other steps, which run one after another with the
 # fast ones first.
 CI_STEPS       := ci-flow-bank ci-gate ci-gate-selftest ci-equiv-placed ci-floorplan \
-                  ci-checks-selftest ci-early-bank ci-early-top ci-function-bank
+                  ci-checks-selftest ci-bench-selftest ci-early-bank ci-early-top ci-function-bank
 CI_SIDE_STEP   := ci-function-top
 
 # ============================================================================
@@ -105,6 +105,11 @@ ci-floorplan: $(CI_BANK_PLACED).odb
 
 ci-checks-selftest:
 	@$(MAKE) --no-print-directory checks-selftest
+
+# Every bench check written for a rule must fail on its broken RTL
+.PHONY: ci-bench-selftest
+ci-bench-selftest:
+	@$(MAKE) --no-print-directory bench-selftest
 
 # ============================================================================
 # Sign-off
