@@ -116,6 +116,7 @@ build/top/equiv/pass: build/top/equiv/inputs.stamp
 # netlists and constraints named above.
 FLOW_TARGETS ?=
 -include flow/flow.mk
+include eco/eco.mk
 
 # ============================================================================
 # Checks, simulations and models
@@ -152,23 +153,26 @@ signoff:
 # which renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-signoff-bank: layout-bank
-	signoff run signoff/lsw_bank.toml $(SIGNOFF_ARGS)
+# Release 1.1 is signed off on the functional ECO of the routed levels of
+# release 1.0, whose own configurations stay in signoff/.
+signoff-bank: layout-bank eco-bank eco-designs
+	signoff run signoff/$(RELEASE_SIGNOFF_bank).toml $(SIGNOFF_ARGS)
 
-signoff-top: layout-top
-	signoff run signoff/lsw_top.toml $(SIGNOFF_ARGS)
+signoff-top: layout-top eco-top eco-designs
+	signoff run signoff/$(RELEASE_SIGNOFF_top).toml $(SIGNOFF_ARGS)
 
 # Flat timing of the routed levels, with sign-off's extraction where it is
 # newer than the netlists
-flat-timing-final: layout-bank layout-top
+flat-timing-final: layout-bank layout-top eco eco-designs
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# The views are written from the final databases as they stand, and layout
-# never runs from here. The final files are checked in the recipe rather
+# The views are written from the databases of the release as they stand
+# (release 1.1: the functional ECO of each level), and layout never runs
+# from here. The final files are checked in the recipe rather
 # than named as prerequisites, whose rules would start layout again. A
 # missing database, or views that come from different layouts, stop the
 # target.
@@ -179,8 +183,9 @@ HANDOFF_CORNERS  := slow typical fast
 BANK_MODES       := func shift
 TOP_MODES        := func win_off shift
 
-HANDOFF_INPUTS := $(BANK_FINAL)/lsw_bank.odb $(BANK_FINAL)/lsw_bank.gds $(BANK_VIEW_FILES) \
-                  $(TOP_FINAL)/lsw_top.odb $(TOP_FINAL)/lsw_top.gds $(TOP_VIEW_FILES)
+HANDOFF_INPUTS := $(BANK_RELEASE)/lsw_bank.odb $(BANK_RELEASE)/lsw_bank.gds $(BANK_ECO_VIEW_FILES) \
+                  $(TOP_ECO)/lsw_top.odb $(TOP_RELEASE_GDS) $(TOP_ECO_VIEW_FILES) \
+                  $(RELEASE_BANK_SDC) $(RELEASE_TOP_SDC)
 
 # $(call handoff_written_from,SOURCE,FILES): the stamp of each file holds
 # the present digest of SOURCE
@@ -210,22 +215,24 @@ handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "handoff: $$file is missing; make layout-bank layout-top builds it"; exit 1; }; \
 	done
-	$(call handoff_written_from,$(BANK_FINAL)/lsw_bank.odb,$(BANK_FINAL)/lsw_bank.gds $(filter %.lib,$(BANK_VIEW_FILES)))
-	$(call handoff_written_from,$(TOP_FINAL)/lsw_top.odb,$(TOP_FINAL)/lsw_top.gds $(filter %.lib,$(TOP_VIEW_FILES)))
-	$(foreach view,$(BANK_VIEW_FILES),$(call handoff_written_from,$(view),$(TOP_LAYOUT)/1_floorplan.odb))
-	$(call handoff_written_from,$(BANK_FINAL)/lsw_bank.gds,$(TOP_FINAL)/lsw_top.gds)
+	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.odb,$(BANK_RELEASE)/lsw_bank.gds $(filter %.lib,$(BANK_ECO_VIEW_FILES)))
+	$(call handoff_written_from,$(TOP_ECO)/lsw_top.odb,$(TOP_RELEASE_GDS) $(filter %.lib,$(TOP_ECO_VIEW_FILES)))
+	$(foreach view,$(filter %.lib,$(BANK_ECO_VIEW_FILES)),$(call handoff_written_from,$(view),$(TOP_RELEASE_VIEWS)/$(patsubst lsw_bank_%.lib,%,$(notdir $(view))).stamp))
+	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.gds,$(TOP_RELEASE_GDS))
+	@cmp -s $(BANK_RELEASE_VIEWS)/lsw_bank.lef $(BANK_VIEWS)/lsw_bank.lef \
+	  || { echo "handoff: the bank's abstract changed, and the top was placed against the old one"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_READBACK)
 	@date +%s > $(HANDOFF_LOGS)/start
 
-	@cp $(BANK_FINAL)/lsw_bank.gds $(TOP_FINAL)/lsw_top.gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) \
+	@cp $(BANK_RELEASE)/lsw_bank.gds $(TOP_RELEASE_GDS) $(BANK_ECO_VIEW_FILES) $(TOP_ECO_VIEW_FILES) \
 	  upf/lsw_top.upf $(HANDOFF)/
 	@mkdir -p $(HANDOFF)/sim && cp sim/powerdown_tb.sv sim/netlist_state.py tests/cases/powerdown_storage.txt \
 	  rtl/lsw_pkg.sv $(SIM_MACRO_MODELS) $(HANDOFF)/sim/
-	$(call handoff_session,bank,views,$(HANDOFF_LOGS)/views_lsw_bank.log,$(HANDOFF),FINAL_DIR=$(BANK_FINAL))
-	$(call handoff_session,top,views,$(HANDOFF_LOGS)/views_lsw_top.log,$(HANDOFF),FINAL_DIR=$(TOP_FINAL))
-	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,sdc,$(HANDOFF_LOGS)/sdc_lsw_bank_$(mode).log,$(HANDOFF),FINAL_DIR=$(BANK_FINAL) SDC_FILE=$(BANK_SDC) SIGNOFF_MODE=$(mode)))
-	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,sdc,$(HANDOFF_LOGS)/sdc_lsw_top_$(mode).log,$(HANDOFF),FINAL_DIR=$(TOP_FINAL) SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=$(mode)))
+	$(call handoff_session,bank,views,$(HANDOFF_LOGS)/views_lsw_bank.log,$(HANDOFF),FINAL_DIR=$(BANK_RELEASE))
+	$(call handoff_session,top,views,$(HANDOFF_LOGS)/views_lsw_top.log,$(HANDOFF),FINAL_DIR=$(TOP_ECO))
+	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,sdc,$(HANDOFF_LOGS)/sdc_lsw_bank_$(mode).log,$(HANDOFF),FINAL_DIR=$(BANK_RELEASE) SDC_FILE=$(RELEASE_BANK_SDC) SIGNOFF_MODE=$(mode)))
+	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,sdc,$(HANDOFF_LOGS)/sdc_lsw_top_$(mode).log,$(HANDOFF),FINAL_DIR=$(TOP_ECO) SDC_FILE=$(RELEASE_TOP_SDC) SIGNOFF_MODE=$(mode)))
 
 	$(foreach level,bank top,$(call handoff_session,$(level),readback_lef,$(HANDOFF_READBACK)/lef_lsw_$(level).log,$(HANDOFF_READBACK)))
 	$(foreach level,bank top,$(call handoff_session,$(level),readback_supply,$(HANDOFF_READBACK)/supply_lsw_$(level).log,$(HANDOFF_READBACK)))
@@ -233,7 +240,7 @@ handoff:
 	$(foreach level,bank top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(level),readback_spef,$(HANDOFF_READBACK)/spef_lsw_$(level)_$(corner).log,$(HANDOFF_READBACK),HANDOFF_CORNER=$(corner))))
 	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,readback_sdc,$(HANDOFF_READBACK)/sdc_lsw_bank_$(mode).log,$(HANDOFF_READBACK),HANDOFF_MODE=$(mode)))
 	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,readback_sdc,$(HANDOFF_READBACK)/sdc_lsw_top_$(mode).log,$(HANDOFF_READBACK),HANDOFF_MODE=$(mode)))
-	$(call handoff_session,top,top_from_bank_lib,$(HANDOFF_READBACK)/top_from_bank_lib.log,$(HANDOFF_READBACK),SIGNOFF_RECORD=runs/signoff.csv)
+	$(call handoff_session,top,top_from_bank_lib,$(HANDOFF_READBACK)/top_from_bank_lib.log,$(HANDOFF_READBACK),SIGNOFF_RECORD=runs/signoff.csv SIGNOFF_RECORD_NAME=$(RELEASE_SIGNOFF_top))
 
 	@sed '/^Startpoint/,$$d' $(HANDOFF_READBACK)/top_from_bank_lib.txt
 	@echo "handoff: $$(find $(HANDOFF) -maxdepth 1 -type f | wc -l) views in $(HANDOFF)," \

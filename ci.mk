@@ -25,6 +25,7 @@ CI_SIDE_STEP   := ci-function-top
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-designs > $(CI_DIR)/eco.log 2>&1 || { cat $(CI_DIR)/eco.log; exit 1; }
 	@: > $(CI_DIR)/steps.tsv
 	@start=$$(date +%s); \
 	( side_start=$$(date +%s); \
@@ -136,11 +137,14 @@ CI_BANK_CHECKS := lock,design,bench
 CI_TOP_CHECKS  := lock,design,bench,coverage,mutants
 
 .PHONY: ci-function-bank ci-function-top ci-early-bank ci-early-top
-ci-function-bank:
-	$(call signoff_run,signoff/lsw_bank.toml,build/signoff/ci_lsw_bank_function,--only $(CI_BANK_CHECKS))
+# The function checks run on the RTL of the release, with its ECO patches.
+# The flow and early sign-off run on the RTL of release 1.0, from which the
+# release's layout starts.
+ci-function-bank: eco-designs
+	$(call signoff_run,signoff/$(RELEASE_SIGNOFF_bank).toml,build/signoff/ci_lsw_bank_function,--only $(CI_BANK_CHECKS))
 
-ci-function-top:
-	$(call signoff_run,signoff/lsw_top.toml,build/signoff/ci_lsw_top_function,--only $(CI_TOP_CHECKS))
+ci-function-top: eco-designs
+	$(call signoff_run,signoff/$(RELEASE_SIGNOFF_top).toml,build/signoff/ci_lsw_top_function,--only $(CI_TOP_CHECKS))
 
 ci-early-bank: $(CI_BANK_PLACED).odb
 	$(call signoff_run,signoff/lsw_bank.toml,build/signoff/ci_lsw_bank_early,--early $(CI_BANK_PLACED).def)

@@ -21,8 +21,8 @@ BANK_CHECK_DEF ?= build/bank/layout/4_place.def
 TOP_CHECK_DEF  ?= build/top/layout/4_place.def
 BANK_CHECK_LEF ?= build/bank/layout/views/lsw_bank.lef
 
-BANK_IR_REPORT ?= build/signoff/lsw_bank/report.json
-TOP_IR_REPORT  ?= build/signoff/lsw_top/report.json
+BANK_IR_REPORT ?= build/signoff/$(RELEASE_SIGNOFF_bank)/report.json
+TOP_IR_REPORT  ?= build/signoff/$(RELEASE_SIGNOFF_top)/report.json
 
 # Levels that CI checks after placement
 FLOORPLAN_CHECK_LEVELS ?= bank
@@ -57,8 +57,8 @@ check-floorplan-top:
 
 # Repairs after placement add fast cells, so the mix is judged on the final
 # layouts, and on another DEF when one is named.
-BANK_VT_DEF ?= build/bank/final/lsw_bank.def
-TOP_VT_DEF  ?= build/top/final/lsw_top.def
+BANK_VT_DEF ?= $(BANK_RELEASE)/lsw_bank.def
+TOP_VT_DEF  ?= $(RELEASE_FINAL_top)/lsw_top.def
 
 .PHONY: check-vt-bank check-vt-top
 check-vt-bank:

@@ -143,7 +143,7 @@ $(TOP_VIEWS)/lsw_top_%.lib: $(TOP_VIEWS)/%.stamp
 # The sign-off configuration's feed points for the drop analysis, from the
 # bump pins of the final top
 top-power-sources: $(TOP_FINAL)/lsw_top.odb flow/top/bump_sources.py
-	python3 flow/top/bump_sources.py $(TOP_FINAL)/lsw_top.def signoff/lsw_top.toml
+	python3 flow/top/bump_sources.py $(TOP_FINAL)/lsw_top.def signoff/lsw_top.common.toml
 
 TOP_CONGESTION_MAP := $(TOP_LAYOUT)/reports/6_global_route.congestion.png
 top-congestion-map: $(TOP_CONGESTION_MAP)

@@ -14,19 +14,21 @@ read_sdc  $handoff_dir/${design_top}_$mode.sdc
 set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
 set slack [get_property $worst slack]
 
-# Sign-off figure of the top, the last one recorded
-set record $::env(SIGNOFF_RECORD)
+# Sign-off figure of the top, the last one recorded under the release's
+# configuration
+set record      $::env(SIGNOFF_RECORD)
+set record_name $::env(SIGNOFF_RECORD_NAME)
 set in [open $record]
 set signoff ""
 foreach line [split [read $in] \n] {
   lassign [split $line ,] name figure value
-  if {$name eq $design_top && $figure eq "setup_slack_ns"} {
+  if {$name eq $record_name && $figure eq "setup_slack_ns"} {
     set signoff [expr {$value * 1000.0}]
   }
 }
 close $in
 if {$signoff eq ""} {
-  error "handoff: $record has no setup slack of $design_top"
+  error "handoff: $record has no setup slack of $record_name"
 }
 
 set text "Top level over the hand-off views of its banks, $mode mode, $corner corner\n"

@@ -16,7 +16,7 @@ SCAN_STAGE   ?= 4_place
 SCAN_DIR     ?= build/scan
 SCAN_TIMEOUT ?= 600
 
-scan_database = $(if $(filter final,$(SCAN_STAGE)),build/$(1)/final/lsw_$(1).odb,build/$(1)/layout/$(SCAN_STAGE).odb)
+scan_database = $(if $(filter final,$(SCAN_STAGE)),$(RELEASE_FINAL_$(1))/lsw_$(1).odb,build/$(1)/layout/$(SCAN_STAGE).odb)
 SCAN_BANK_DB := $(call scan_database,bank)
 SCAN_TOP_DB  := $(call scan_database,top)
 SCAN_OUT     := $(SCAN_DIR)/$(SCAN_STAGE)

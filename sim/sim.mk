@@ -19,11 +19,11 @@ SIM_STORAGE    := tests/cases/powerdown_storage.txt
 SIM_STAGE ?= final
 
 ifeq ($(SIM_STAGE),final)
-SIM_TOP_NETLIST  := $(TOP_FINAL)/lsw_top.v
-SIM_BANK_NETLIST := $(BANK_FINAL)/lsw_bank.v
+SIM_TOP_NETLIST  := $(RELEASE_FINAL_top)/lsw_top.v
+SIM_BANK_NETLIST := $(BANK_RELEASE)/lsw_bank.v
 else ifeq ($(SIM_STAGE),synth)
-SIM_TOP_NETLIST  := $(TOP_SYNTH_NETLIST)
-SIM_BANK_NETLIST := $(BANK_SYNTH_NETLIST)
+SIM_TOP_NETLIST  := $(TOP_ECO_NETLIST)
+SIM_BANK_NETLIST := $(BANK_ECO_NETLIST)
 else
 $(error sim.mk: SIM_STAGE must be final or synth, not '$(SIM_STAGE)')
 endif
@@ -80,7 +80,7 @@ SIM_INPUTS := $(SIM_CELL_COPIES) $(SIM_MACRO_MODELS) rtl/lsw_pkg.sv tools/netsim
 # Power-down and reset
 # ============================================================================
 
-.PHONY: powerdown resetx powerdown-selftest resetx-selftest sim-selftest
+.PHONY: powerdown resetx powerdown-selftest drain-loss-selftest resetx-selftest sim-selftest
 
 powerdown: $(SIM_RUN_DIR)/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
 	@start=$$(date +%s); status=0; \
@@ -106,16 +106,16 @@ resetx: $(SIM_RUN_DIR)/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
 # Self-tests on broken netlists
 # ============================================================================
 
-# Each fault is a patch of a scratch copy of the top RTL, synthesized with
-# the project's own script and linked with the bank netlist of SIM_STAGE. A
-# self-test passes only when its bench fails and names the unknown value
-# that the fault lets through.
-SIM_FAULTS := clamp_removed no_reset
+# Each fault is a patch of a scratch copy of the release's top RTL,
+# synthesized with the project's own script and linked with the bank
+# netlist of SIM_STAGE. A self-test passes only when its bench fails and
+# names the unknown value that the fault lets through.
+SIM_FAULTS := clamp_removed drain_loss_ignored no_reset
 
 define sim_fault
-$(SIM_DIR)/$(1)/rtl/stamp: $(TOP_RTL) tests/cases/sim_$(1).patch
+$(SIM_DIR)/$(1)/rtl/stamp: $(ECO_TOP_RTL) tests/cases/sim_$(1).patch
 	rm -rf $(SIM_DIR)/$(1)/rtl && mkdir -p $(SIM_DIR)/$(1)/rtl
-	cp $(TOP_RTL) $(SIM_DIR)/$(1)/rtl/
+	cp $(ECO_TOP_RTL) $(SIM_DIR)/$(1)/rtl/
 	patch -s -d $(SIM_DIR)/$(1)/rtl -p1 < tests/cases/sim_$(1).patch
 	touch $$@
 
@@ -142,33 +142,42 @@ define expect_failure
 endef
 
 SIM_CLAMP_DIR := $(SIM_DIR)/clamp_removed/$(SIM_STAGE)
+SIM_DRAIN_DIR := $(SIM_DIR)/drain_loss_ignored/$(SIM_STAGE)
 SIM_RESET_DIR := $(SIM_DIR)/no_reset/$(SIM_STAGE)
 
 powerdown-selftest: $(SIM_CLAMP_DIR)/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
 	-@$(call sim_run,powerdown_tb,$(SIM_CLAMP_DIR),$(SIM_DIR)/clamp_removed/synth/synth.v,sim/powerdown_tb.sv,$(SIM_CLAMP_DIR)/powerdown.log,+seed=$(POWERDOWN_SEED))
 	$(call expect_failure,$(SIM_CLAMP_DIR)/powerdown.log,POWERDOWN,^UNKNOWN .*always-on register)
 
+# The controller of this fault ignores win_pgood in the drain of bypass quads
+# that ends a restart, so the clamps stay open on the dead banks.
+SIM_DRAIN_EXPECT := ^UNKNOWN at [0-9.]+ ns \(cycle [0-9]+, rail loss in a restart drain\): always-on register
+
+drain-loss-selftest: $(SIM_DRAIN_DIR)/gen/top_flops.svh sim/powerdown_tb.sv $(SIM_INPUTS)
+	-@$(call sim_run,powerdown_tb,$(SIM_DRAIN_DIR),$(SIM_DIR)/drain_loss_ignored/synth/synth.v,sim/powerdown_tb.sv,$(SIM_DRAIN_DIR)/powerdown.log,+seed=$(POWERDOWN_SEED))
+	$(call expect_failure,$(SIM_DRAIN_DIR)/powerdown.log,POWERDOWN,$(SIM_DRAIN_EXPECT))
+
 resetx-selftest: $(SIM_RESET_DIR)/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
 	-@$(call sim_run,resetx_tb,$(SIM_RESET_DIR),$(SIM_DIR)/no_reset/synth/synth.v,sim/resetx_tb.sv,$(SIM_RESET_DIR)/resetx.log)
 	$(call expect_failure,$(SIM_RESET_DIR)/resetx.log,RESETX,^ERROR .*win_off_ok)
 
-sim-selftest: powerdown-selftest resetx-selftest
+sim-selftest: powerdown-selftest drain-loss-selftest resetx-selftest
 
 # ============================================================================
 # Register file read enables
 # ============================================================================
 
 # The read-enable check is bound into the register files, which sign-off's
-# bench may not do, so it runs here on the RTL with the simulator's file
-# list.
+# bench may not do, so it runs here on the release's RTL with the
+# simulator's file list.
 READ_CHECK_RUNS := workload exhaust
 
 .PHONY: read-check
-read-check: tests/bench.f tests/lsw_read_check.sv
+read-check: $(RELEASE_BENCH_LIST) tests/lsw_read_check.sv
 	@mkdir -p $(SIM_DIR)/read_check; failed=; \
 	for run in $(READ_CHECK_RUNS); do \
 	  log=$(SIM_DIR)/read_check/$$run.log; \
-	  timeout $(SIM_TIMEOUT) $(SIM) -f tests/bench.f --top lsw_tb +test=$$run > $$log 2>&1; \
+	  timeout $(SIM_TIMEOUT) $(SIM) -f $(RELEASE_BENCH_LIST) --top lsw_tb +test=$$run > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log; then echo "read check $$run: pass"; \
 	  else grep -m 3 -E 'read enabled|BENCH FAIL' $$log; echo "read check $$run: FAIL"; failed=1; fi; \
 	done; \
@@ -179,9 +188,10 @@ read-check: tests/bench.f tests/lsw_read_check.sv
 # ============================================================================
 
 # Each tests/cases/bench_NAME.patch breaks one rule in a scratch copy of
-# rtl/. Its header names the bench runs ('# run: +test=...', one line a
-# run) and the message that the bench must print ('# expect: REGEX'). A
-# self-test passes only when every run fails and one of them prints it.
+# the release's RTL (rtl/ with the patches of eco/rtl). Its header names
+# the bench runs ('# run: +test=...', one line a run) and the message that
+# the bench must print ('# expect: REGEX'). A self-test passes only when
+# every run fails and one of them prints it.
 BENCH_FAULTS := $(patsubst tests/cases/bench_%.patch,%,$(sort $(wildcard tests/cases/bench_*.patch)))
 BENCH_FAULT_DIR := $(SIM_DIR)/bench_faults
 
@@ -191,6 +201,7 @@ bench-selftest: $(addprefix bench-selftest-,$(BENCH_FAULTS))
 $(addprefix bench-selftest-,$(BENCH_FAULTS)): bench-selftest-%: tests/cases/bench_%.patch tests/bench.f
 	@dir=$(BENCH_FAULT_DIR)/$*; rm -rf $$dir; mkdir -p $$dir; \
 	cp -r rtl $$dir/rtl; \
+	for eco in $(ECO_RTL_PATCHES); do patch -s -d $$dir/rtl -p1 < $$eco || exit 1; done; \
 	patch -s -d $$dir/rtl -p1 < $< || { echo "SELFTEST FAIL $*: the patch does not apply"; exit 1; }; \
 	sed -e "s#^-y rtl#-y $$dir/rtl#" -e "s#^rtl/#$$dir/rtl/#" tests/bench.f > $$dir/bench.f; \
 	expect=$$(sed -n 's/^# expect: //p' $< | head -n 1); \

@@ -20,8 +20,8 @@ FLAT_BANK_STAGE ?= $(FLAT_STAGE)
 # yes, or none to time without parasitics
 FLAT_PARASITICS ?= yes
 FLAT_DIR        ?= build/flat
-FLAT_SDC        ?= constraints/lsw_top.sdc
-FLAT_BANK_VIEWS ?= build/bank/layout/views
+FLAT_SDC        ?= $(if $(filter final,$(FLAT_TOP_STAGE)),$(RELEASE_TOP_SDC),constraints/lsw_top.sdc)
+FLAT_BANK_VIEWS ?= $(if $(filter final,$(FLAT_BANK_STAGE)),$(BANK_RELEASE_VIEWS),build/bank/layout/views)
 
 FLAT_NAME    := $(if $(filter $(FLAT_TOP_STAGE),$(FLAT_BANK_STAGE)),$(FLAT_TOP_STAGE),top_$(FLAT_TOP_STAGE)-bank_$(FLAT_BANK_STAGE))
 FLAT_OUT     := $(FLAT_DIR)/$(FLAT_NAME)
@@ -52,11 +52,11 @@ flat_kit_corner = $(if $(filter slow,$(1)),SS,FF)
 # where it is newer than the flow's netlist, else the flow's own. Any other
 # stage is written from its database, with parasitics estimated from the
 # placement or global routes.
-flat_netlist = $(if $(call flat_final,$(1)),build/$(1)/final/lsw_$(1).v,$(FLAT_OUT)/$(1)/lsw_$(1).v)
-flat_signoff_spef = $(firstword $(foreach spef,$(wildcard build/signoff/lsw_$(1)/parasitics/$(call flat_kit_corner,$(2)).spef),\
-                      $(shell test '$(spef)' -nt build/$(1)/final/lsw_$(1).v && echo '$(spef)')))
+flat_netlist = $(if $(call flat_final,$(1)),$(RELEASE_FINAL_$(1))/lsw_$(1).v,$(FLAT_OUT)/$(1)/lsw_$(1).v)
+flat_signoff_spef = $(firstword $(foreach spef,$(wildcard build/signoff/$(RELEASE_SIGNOFF_$(1))/parasitics/$(call flat_kit_corner,$(2)).spef),\
+                      $(shell test '$(spef)' -nt $(RELEASE_FINAL_$(1))/lsw_$(1).v && echo '$(spef)')))
 flat_spef = $(if $(call flat_final,$(1)),$(firstword $(call flat_signoff_spef,$(1),$(2)) \
-                build/$(1)/final/lsw_$(1).spef),$(FLAT_OUT)/$(1)/lsw_$(1)_$(2).spef)
+                $(RELEASE_FINAL_$(1))/lsw_$(1).spef),$(FLAT_OUT)/$(1)/lsw_$(1)_$(2).spef)
 
 # $(call flat_spef_source,LEVEL,CORNER): where the parasitics come from
 flat_spef_source = $(if $(filter none,$(FLAT_PARASITICS)),none,$(if $(call flat_final,$(1)),$(if \
