@@ -24,6 +24,7 @@ module powerdown_tb;
   localparam int  READY_PERCENT  = 85;
   localparam int  POOL_LINES     = 24;
   localparam int  WINDOW_CYCLES  = 1500;
+  localparam int  RESUME_CYCLES  = 500;
   localparam int  OFF_CYCLES     = 600;
   localparam int  REGULATOR_LAG  = 20;
   localparam int  RAIL_FALL      = 10;
@@ -31,6 +32,12 @@ module powerdown_tb;
   localparam int  WAIT_LIMIT     = 4000;
   localparam int  ERRORS_SHOWN   = 30;
   localparam int  SCRAMBLE_PULSES = 16;
+
+  // A restart opens the clamps 256 + 64 + 16 + 2 cycles after win_off_ok
+  // falls when the rail is already good (wait, count, bank reset, delay)
+  localparam int  RESTART_OPEN   = 338;
+  localparam int  STALL_LEAD     = 32;
+  localparam int  DRAIN_MARGIN   = 8;
 
   localparam logic [3:0] ADDR_CTRL   = 4'h0;
   localparam logic [3:0] ADDR_STATUS = 4'h1;
@@ -255,6 +262,9 @@ module powerdown_tb;
   // L1 model
   // ==========================================================================
 
+  // The L1 and the filter both refuse while set
+  bit stall_on = 1'b0;
+
   // Every request returns after exactly L1_LATENCY cycles, so returns stay
   // in grant order without a queue of their own.
   logic [L1_TAG_W-1:0] return_tag  [longint];
@@ -285,7 +295,7 @@ module powerdown_tb;
   endfunction
 
   function automatic void l1_drive();
-    l1_req_gnt <= (rst_n === 1'b1) && (l1_req_valid === 1'b1) && chance(GRANT_PERCENT);
+    l1_req_gnt <= (rst_n === 1'b1) && (l1_req_valid === 1'b1) && chance(GRANT_PERCENT) && !stall_on;
     if (return_tag.exists(cycle)) begin
       l1_rsp_valid <= 1'b1;
       l1_rsp_tag   <= return_tag[cycle];
@@ -568,7 +578,7 @@ module powerdown_tb;
     #(DRIVE_DELAY);
     l1_drive();
     ingress_drive();
-    out_ready <= chance(READY_PERCENT);
+    out_ready <= chance(READY_PERCENT) && !stall_on;
   end
 
   // ==========================================================================
@@ -638,7 +648,8 @@ module powerdown_tb;
       fail($sformatf("bank outputs unknown in only %0d of %0d rail-off cycles", count_bank_x, count_off_cycles));
     end
     if (error_count == 0) begin
-      $display("POWERDOWN PASS: %0d quads in order through a switch-off and a rail loss, no unknowns", count_delivered);
+      $display("POWERDOWN PASS: %0d quads in order through two switch-offs, a rail loss in a restart drain and one in window mode, no unknowns",
+               count_delivered);
     end else begin
       $display("POWERDOWN FAIL: %0d errors", error_count);
       $error("power-down bench failed");
@@ -735,6 +746,19 @@ module powerdown_tb;
     win_pgood = 1'b1;
   endtask
 
+  // The regulator removes the rail once win_off_ok allows it
+  task automatic switch_off(input string name);
+    phase = name;
+    ring_write(ADDR_CTRL, 32'd0);
+    wait_off_ok(1'b1, name);
+    cycles(REGULATOR_LAG);
+    win_rail_on = 1'b0;
+    cycles(RAIL_FALL);
+    phase = {name, ", rail off"};
+    rail_down();
+    expect_status(4'b0111, 4'b0010, {name, ", rail off"});
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -742,6 +766,7 @@ module powerdown_tb;
   initial begin
     logic [63:0] seed;
     real         fraction;
+    longint      restart_cycle;
 
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ (seed * 64'h9E37_79B9_7F4A_7C15);
@@ -765,15 +790,7 @@ module powerdown_tb;
     cycles(WINDOW_CYCLES);
 
     // ------------------------------------------------------------ switch-off
-    phase = "switch to bypass";
-    ring_write(ADDR_CTRL, 32'd0);
-    wait_off_ok(1'b1, "switch to bypass");
-    cycles(REGULATOR_LAG);
-    win_rail_on = 1'b0;
-    cycles(RAIL_FALL);
-    phase = "rail off";
-    rail_down();
-    expect_status(4'b0111, 4'b0010, "rail off after a switch");
+    switch_off("switch to bypass");
     cycles(OFF_CYCLES);
 
     phase = "restart";
@@ -787,6 +804,54 @@ module powerdown_tb;
 
     phase = "window again";
     cycles(WINDOW_CYCLES);
+
+    // ------------------------------------------------------------ loss in a restart drain
+    switch_off("second switch to bypass");
+
+    phase = "second restart";
+    ring_write(ADDR_CTRL, 32'd1);
+    wait_off_ok(1'b0, "second restart");
+    restart_cycle = cycle;
+    cycles(REGULATOR_LAG);
+    win_rail_on = 1'b1;
+    rail_up();
+
+    // Hold the filter and the L1 from just before the clamps open, so that
+    // bypass quads stay in the block and the drain cannot end before the drop.
+    cycles(int'(restart_cycle + RESTART_OPEN - STALL_LEAD - cycle));
+    stall_on = 1'b1;
+    cycles(STALL_LEAD + DRAIN_MARGIN);
+    phase = "restart drain";
+    expect_status(4'b1111, 4'b1000, "drain of bypass quads in a restart");
+    if (held_count() == 0) begin
+      fail("no bypass quad held in the drain of the restart");
+    end
+
+    // Only bypass quads are held, and their texels come from the L1, so none
+    // is marked exposed and every lane must still be correct.
+    @(posedge clk);
+    fraction = real'(random64() % 900) / 1000.0;
+    #(0.05 + fraction);
+    phase = "rail loss in a restart drain";
+    $display("INFO rail loss in a restart drain at %0.3f ns with %0d bypass quads in the block, L1 request %b",
+             $realtime, held_count(), l1_req_valid);
+    rail_down();
+
+    // Keep both held through the sweep, which must not wait for the bypass
+    // quads to leave
+    wait_off_ok(1'b1, "sweep after the loss in the drain");
+    stall_on = 1'b0;
+    phase    = "bypass after the drain loss";
+    expect_status(4'b0111, 4'b0110, "after the loss in the drain");
+
+    wait_off_ok(1'b0, "restart after the drain loss");
+    cycles(REGULATOR_LAG);
+    phase = "recovery from the drain loss";
+    rail_up();
+    wait_window("restart after the loss in the drain");
+    expect_status(4'b0111, 4'b0101, "window after the loss in the drain");
+    phase = "window after the drain loss";
+    cycles(RESUME_CYCLES);
 
     // ------------------------------------------------------------ rail loss
     @(posedge clk);
