@@ -61,8 +61,12 @@ the test or run that covers each fix and its result.
      - The L1 contract states that the L1 shares rst_n and returns
        nothing for a request granted before it. The block ignores the
        return channel during reset.
-     - Testbench run reset
-     - Pass (commit 03b0649)
+     - Testbench run reset, whose L1 model returns data 0xBAD0BAD0 in
+       every cycle of each rst_n pulse ("data of an L1 return offered
+       during rst_n"), seen to fail on a design whose return registers
+       keep their values in reset (bench self-test
+       returns_during_reset)
+     - Pass (release 1.1)
    * - R5
      - At power-up the clk copy of the configuration was reset by
        neither reset, so the mode and win_off_ok were unknown.
@@ -354,3 +358,51 @@ before the top RTL was finished. The findings that held are below.
      - Both are listed and bounded.
      - Sign-off crossings and constrained checks
      - Bank passes. The top's first check found two STATUS bits taken into synchronizers as unregistered decodes; both are now registered in clk (specification, section 8) and the top's crossings check passes (commit ca7e7ae)
+
+4 Release 1.1
+=============
+
+The checks added for release 1.1 (every reset tested with traffic at
+its port, a check for each reachable rule of the interface, and the
+bank's surviving mutants) found the cases below. Both fixes are
+functional ECOs on the routed levels of release 1.0, described in the
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - ring_rst_n is held low while rst_n pulses, after an odd number
+       of CTRL transfers. rst_n clears the clk side's acknowledge bit
+       but not the ring side's request bit, so the clk side takes the
+       old held value as the reload two cycles after rst_n rises, while
+       the ring is still in reset. in_ready rises early, and the clk
+       copy keeps the old value when CTRL has returned to its default.
+     - Serious
+     - The ring side marks the transfer that serves the reload. While
+       the reload is pending, the clk side acknowledges every transfer
+       but applies only the marked one. The ring side starts no transfer
+       during ring_rst_n.
+     - Testbench run ring ("in_ready rose in the first cycles after
+       rst_n"), which meets the case on every history
+     - Pass on the release's RTL and netlists; failed on release 1.0
+   * - E2
+     - The slot field of every set word is written by the insert loop
+       and read back only to be written again. No port depends on it,
+       so the bank's mutant 28, which alters it, survives every test,
+       and 7 registers and 61 other cells in each bank serve no
+       function.
+     - Minor
+     - Every cell must serve the function, so the field is written as
+       zero. The slot table alone maps each slot to its entry.
+     - Sign-off equivalence of the bank with the changed RTL; the proof
+       that mutant 28 changes no port
+     - Pass: 14 tie cells added, 68 cells removed in each bank
+

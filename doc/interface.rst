@@ -80,20 +80,26 @@ that left would fail the same model.
    * - Case
      - Check
    * - During ``rst_n``
-     - Reset monitor, every run ("during rst_n"), and ``make resetx``
+     - Reset monitor, every run ("during rst_n (cycle"), with a quad
+       offered in every cycle of each pulse in ``test=reset``, and ``make
+       resetx``
    * - Until the configuration has been reloaded after ``rst_n``
        (section 4)
      - Reset monitor ("in_ready rose", "in_ready still low"), and
-       ``test=reset`` with ``ring_rst_n`` held past ``rst_n``
+       ``test=reset`` and ``test=ring`` with ``ring_rst_n`` held past
+       ``rst_n``
    * - All 128 quad tags in use
      - ``test=exhaust`` ("tag exhaustion")
    * - Drain of a switch to bypass (section 5.2)
      - Power monitor ("accepted while the block drains for bypass") in
        ``test=modes``, ``test=reset`` and ``test=ring``
    * - Drain of bypass quads in a restart (section 5.3)
-     - Unchecked
+     - Power monitor ("accepted while bypass quads drain") in
+       ``test=modes`` and ``test=railloss``, and restart monitor ("in_ready
+       high") in ``test=reset``
    * - Rail-loss sweep (section 5.4)
-     - Unchecked
+     - Power monitor, from 4 cycles after the fall until ``win_off_ok``
+       rises ("accepted during the rail-loss sweep"), in ``test=railloss``
    * - Front end full
      - ``test=exhaust`` ("took 160 lines", "node capacity") and the
        reference model
@@ -177,7 +183,8 @@ states.
        ``test=railloss``
    * - Gather return
      - In grant order, any latency of 2 cycles or more
-     - Random latency from 2 to L+8 cycles
+     - Random latency from 2 to L+8 cycles, and 2 cycles for the first
+       gather after ``rst_n`` in ``test=reset``
    * - Order
      - All returns in grant order
      - A line is refused while an earlier gather would return after it
@@ -190,7 +197,11 @@ states.
    * - Reset
      - The L1 shares rst_n and returns nothing for a request granted
        before it
-     - Every return still due is dropped at rst_n
+     - Every return still due is dropped at rst_n. In ``test=reset``,
+       after the power-up reset, the model instead grants in every cycle
+       of each pulse and returns in every cycle from the second, with
+       0xBAD0BAD0 in every data word, and presents a line return in the
+       first cycle after the pulse
 
 The block ignores the return channel while ``rst_n`` is low. It takes
 line returns in window mode and during the drain of a switch to bypass,
@@ -199,9 +210,21 @@ until the next restart enters window mode (section 5).
 
 Line returns in window mode and in the drain are checked by the
 reference model's texel compare, and ``test=modes`` switches under
-traffic. That returns are ignored is unchecked. The L1 model drives no
-return after the first cycle of ``rst_n``, and no check would notice a
-late line return taken after a rail loss in ``test=railloss``.
+traffic. No texel of the L1 model equals 0xBAD0BAD0, so in ``test=reset``
+the reset monitor fails any quad that leaves with data of a return
+offered during ``rst_n`` ("data of an L1 return offered during rst_n").
+That catches a gather return taken during the reset. A line return
+taken during ``rst_n``, or in the first cycle after it, reaches only
+banks that are held in reset with the window off, and has no effect
+that the ports can show. After a rail loss the reference model in
+``test=railloss`` requires a zero lane wherever the line had not
+returned before the fall (section 5.4), and a late line return that
+the block took would fail it.
+
+No line return is due when the clamps close for a switch, because every
+granted line serves a held quad and the drain waits for every quad to
+leave. An L1 that keeps the contract never returns a line then, and no
+run tests that case.
 
 2.5 Filter egress (south)
 -------------------------
@@ -258,9 +281,13 @@ every run from the packet that arrived, and compares every field
 ("ring packet out", "ring_out_valid is"). ``test=ring`` sends reads and
 writes for this node, packets for nodes 1, 2, 5 and 63 hops on, packets
 already served and 160 packets back to back. ``make resetx`` also
-checks ``ring_out_valid`` during ``ring_rst_n``. That packets are
-dropped during ``ring_rst_n`` is unchecked, because no run sends one
-then.
+checks ``ring_out_valid`` during ``ring_rst_n``. ``test=reset`` sends a
+packet in every ``ring_clk`` cycle of each ``ring_rst_n`` pulse (CTRL
+writes of 0, reads, packets for nodes 3 and 63 hops on and a packet
+already served), and the ring monitor requires each of them to be
+dropped ("ring packet ... arrived during ring_rst_n") and an ID read
+that arrives in the first cycle after the reset to be served ("ring
+read of ID").
 
 2.7 Window power (north)
 ------------------------
@@ -309,8 +336,12 @@ falls. A fall of ``win_rail_on`` alone is ignored except during the
 reports the rail.
 
 The power monitor checks the 256-cycle hold in every run ("win_off_ok
-fell after only"), and ``make resetx`` checks it after ``rst_n``. A
-fall of ``win_rail_on`` alone outside the count is unchecked.
+fell after only"), and ``make resetx`` checks it after ``rst_n``.
+``test=modes`` lowers ``win_rail_on`` alone for 100 cycles in window
+mode, and requires ``win_off_ok`` to stay low and STATUS to still show
+window mode ("win_rail_on fell alone in window mode"). A fall of
+``win_rail_on`` alone during the bank reset, the clamp delay or a drain
+is unchecked, because no run lowers it alone then.
 
 3 Registers
 ===========
@@ -340,9 +371,11 @@ the table below, where RO marks a read-only field.
      - STATUS
      - [0]
      - 0
-     - window_active: the block is in window mode (RO)
+     - window_active: the block is in window mode or in the drain of a
+       switch to bypass (RO)
      - STATUS reads in ``test=modes``, ``test=ring``, ``test=reset`` and
-       ``test=railloss`` ("STATUS[3:0] is")
+       ``test=railloss`` ("STATUS[3:0] is"). The read in the drain to
+       bypass masks this bit
    * -
      -
      - [1]
@@ -364,8 +397,10 @@ the table below, where RO marks a read-only field.
      - 0
      - switching: a switch, a restart (its wait for the rail included)
        or a rail-loss sweep is in progress (RO)
-     - ``test=modes`` in a restart ("restart wait, rail up"). Unchecked
-       in a switch and in a sweep
+     - ``test=modes`` in a restart ("restart wait, rail up") and in the
+       drain to bypass, ``test=modes`` and ``test=railloss`` in the drain
+       of bypass quads, and ``test=railloss`` in the sweep ("switching
+       during")
    * - 0x2
      - ID
      - [31:0]
@@ -382,13 +417,18 @@ value of CTRL is its value after ``ring_rst_n``.
 
 ``test=ring`` reads every unlisted address and writes three of them
 and both read-only registers, and the ring monitor compares each read.
-The power monitor expects ingress to be closed from 9 ``ring_clk``
-cycles after a CTRL write of 0 has been answered, which checks the
-8-cycle bound ("accepted while the block drains for bypass"). The
-unlisted bits of CTRL and STATUS, the 3-cycle lag of STATUS and an
-overwritten CTRL value are unchecked. The ring monitor compares only
-bit 0 of CTRL, the STATUS reads compare bits [3:0], and the testbench
-leaves at least 4 ``ring_clk`` cycles before it reads STATUS.
+In every run the ring monitor also requires the unlisted bits of CTRL
+and STATUS to read 0 ("unlisted bits of"). The power monitor expects
+ingress to be closed from 9 ``ring_clk`` cycles after a CTRL write of 0
+has been answered, which checks the 8-cycle bound ("accepted while the
+block drains for bypass"). ``test=modes`` reads STATUS at the first
+``ring_clk`` edge 3 cycles after each edge of ``win_off_ok`` ("STATUS as
+win_off_ok rose", "STATUS as win_off_ok fell"), which checks the lag of
+bits 0, 1 and 3. ``test=ring`` writes CTRL twice in successive
+``ring_clk`` cycles, 0 then 1 in window mode and 1 then 0 in bypass,
+and requires the later value to take effect ("two CTRL writes within
+one transfer"). The lag of STATUS.rail_lost is unchecked, because the
+time of a loss inside ``clk`` cannot be seen at a port.
 
 4 Resets
 ========
@@ -409,17 +449,29 @@ The table gives the effect of each reset when it is asserted alone.
        taken is dropped. The clk copy of CTRL returns to its default
        and is reloaded from the ring register after rst_n rises, and
        in_ready stays low until the reload lands (at most 8 ring_clk
-       cycles after both resets have ended). No restart begins before
-       the reload. The ring registers keep their values. Returns on
-       the L1 channel are ignored during rst_n.
-     - ``test=reset``, in window and in bypass traffic. The reference
-       model drops every held quad, so an older quad that left would
-       fail ("the wave holds none"). The power monitor rejects a line
-       request before the restart ("outside window mode") and after
-       rst_n with CTRL.window at 0 ("must stay in bypass mode"). The
-       ring monitor reads CTRL back. The reset monitor checks the
-       reload ("in_ready still low"). The restart's wait for the
-       reload and the ignored returns are unchecked
+       cycles after both resets have ended). After rst_n the clk copy
+       takes only the transfer that the ring side starts for the
+       reload. A transfer that was under way at rst_n is acknowledged
+       and dropped. No restart begins before the reload. The ring
+       registers keep their values. Returns on the L1 channel are
+       ignored during rst_n.
+     - ``test=reset``, in window and in bypass traffic, with a quad
+       offered in every cycle of each pulse and L1 returns driven
+       through it.
+       The reference model drops every held quad, so an older quad that
+       left would fail ("the wave holds none"). The power monitor
+       rejects a line request before the restart ("outside window
+       mode") and after rst_n with CTRL.window at 0 ("must stay in
+       bypass mode"). The ring monitor reads CTRL back. The reset
+       monitor checks the reload ("in_ready rose", "in_ready still
+       low") and fails any quad that leaves with return data offered
+       during the pulse ("data of an L1 return offered during rst_n").
+       ``test=ring`` holds ring_rst_n 40 ring_clk cycles past rst_n in
+       three passes, so that the last meets rst_n with the request bit
+       of the CTRL handshake set, and requires win_off_ok to stay high
+       until the reload ("restart began before the configuration
+       reload"). Release 1.0 takes that request bit after rst_n as a
+       new transfer and fails the pass ("in_ready rose")
    * - ring_rst_n
      - The ring node and CTRL return to their defaults, and packets
        arriving during the reset are dropped. The clk logic keeps the
@@ -428,13 +480,20 @@ The table gives the effect of each reset when it is asserted alone.
        the last 8 ring_clk cycles before the reset may be lost.
      - ``test=reset``, in window and in bypass traffic ("window traffic
        across ring_rst_n", "bypass kept after ring_rst_n", "window
-       after ring_rst_n in bypass"). The ring monitor reads CTRL as 1.
-       Dropped packets and a CTRL write before the reset are unchecked
+       after ring_rst_n in bypass"). A packet arrives in every
+       ring_clk cycle of the reset, and the ring monitor requires each
+       to be dropped ("ring packet ... arrived during ring_rst_n") and
+       CTRL to read 1 after the writes of 0 among them ("ring packet
+       out"). ``test=ring`` writes CTRL = 0 in bypass 1 to 9 ring_clk
+       cycles before the reset and requires bypass to be kept ("CTRL
+       write of 0")
 
 While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
 ``l1_req_valid`` are low and ``win_off_ok`` is high. The reset monitor
-checks the first three from the fourth cycle of every reset ("during
-rst_n"), and ``make resetx`` checks all four from the second.
+checks the first three from the second cycle of every reset ("during
+rst_n (cycle"), and ``make resetx`` checks all four from the second.
+``test=reset`` offers a quad in every cycle of each ``rst_n`` pulse, the
+power-up reset included.
 
 After ``rst_n`` rises the window is off and the block starts in bypass
 mode. If CTRL.window is 1 (the default), it then follows the restart of
@@ -465,7 +524,9 @@ A write of CTRL.window = 0 starts the switch. Ingress stops accepting
 quads until every quad in the block has left. The clamps then close,
 the bank clocks stop, the bank reset is asserted, and ``win_off_ok``
 rises. Quads are accepted again, and pass in order to the L1 as gather
-requests, one per quad.
+requests, one per quad. STATUS reads both window_active and switching
+during the drain. window_active falls as the clamps close, and
+switching as ``win_off_ok`` rises.
 
 The power monitor checks that no quad is accepted during the drain
 ("accepted while the block drains for bypass") and that ``win_off_ok``
@@ -489,12 +550,14 @@ It then counts 64 consecutive cycles in which ``win_rail_on`` and
 either is low. The bank clocks then run with the bank reset held for
 16 cycles, and the clamps open two cycles after the reset ends. Ingress
 then stops accepting quads until every bypass quad has left, and the
-block enters window mode. Bypass quads are accepted throughout the
-wait. A CTRL.window of 0 during the wait ends the restart, and
-``win_off_ok`` rises again. A CTRL.window of 0 after the wait is taken
-once the block has entered window mode, which then switches back to
-bypass. A ``win_pgood`` fall after the wait and before the clamps open
-sends the restart back to its 64-cycle count, with no error.
+block enters window mode. Bypass quads are accepted from the fall of
+``win_off_ok`` until the clamps open. A CTRL.window of 0 during the
+256-cycle wait or the 64-cycle count ends the restart, and
+``win_off_ok`` rises again. A CTRL.window of 0 from the start of the
+bank reset on is taken once the block has entered window mode, which
+then switches back to bypass. A ``win_pgood`` fall during the bank
+reset or the clamp delay sends the restart back to its 64-cycle count,
+with no error.
 
 The power monitor rejects a line request or window mode before the
 wait, the count, the bank reset and the clamp delay have passed
@@ -504,8 +567,26 @@ block"). ``test=modes`` restarts with the rail kept up, with the rail
 off, with ``win_rail_on`` falling as the restart begins, and with a
 ``win_pgood`` fall during the bank reset ("window after the pgood
 dip"). It also ends a restart during its wait ("restart cancelled").
-The closed ingress in the drain, bypass quads accepted in the wait and
-a CTRL.window of 0 after the wait are unchecked.
+
+``test=modes`` and ``test=railloss`` offer a quad in every cycle of a
+restart with the rail up, and stall the filter before the clamps open,
+so that bypass quads are still held in the drain. They allow at most 4
+cycles in a row without a bypass quad taken in the wait and the count
+("no bypass quad taken for") and require STATUS to read switching in
+the drain ("switching during the drain of bypass quads"). The power
+monitor rejects a quad accepted in the drain ("accepted while bypass
+quads drain"). ``test=modes`` writes CTRL.window = 0 in the drain and
+requires ``win_off_ok`` to stay low until the block has entered window
+mode and then to rise ("CTRL.window = 0 after the restart's wait"). In
+``test=reset``, with the rail good throughout each restart, the restart
+monitor requires ``in_ready`` to be low from the second cycle after the
+clamps open until every quad accepted before then has left ("in_ready
+high"), and the first quad accepted after that to be presented to the
+L1 within 14 cycles of its acceptance ("first quad after the bank
+reset").
+
+A CTRL.window of 0 during the 64-cycle count and bypass quads accepted
+during the bank reset and the clamp delay are unchecked (section 8.2).
 
 5.4 Rail loss
 -------------
@@ -527,23 +608,35 @@ bypass. A line request captured from a bank as the rail fell can still
 be presented once, for a line address that no quad asked for, and its
 return is ignored. The window then restarts as in section 5.3.
 
-``test=railloss`` drops ``win_pgood`` twice under load, the second time
-with the filter stalled and the L1 refusing, and ``make powerdown``
-drops the rail once at a random point of a cycle. The reference model
-accepts a correct or a zero texel in each lane of a quad held at the
-loss or accepted before ``win_off_ok`` rises again, requires every quad
-to leave in wave order ("quads never left"), and requires correct
-texels from every gather. The power monitor allows line requests for
-16 cycles after the fall and rejects any later one ("outside window
-mode"), which checks the flush of the L1 staging. ``test=railloss``
-reads STATUS.rail_lost after the losses ("after rail loss 1",
-"rail_lost holds") and waits for each restart ("restart after rail
-loss 1"). ``make powerdown`` checks that the clamps keep unknown values
-out of the top, and its self-test with the clamps removed must fail. Which
-lanes leave as zero, the zeros of quads not yet sent, the closed
-ingress, the single stale request and the ignored returns are
-unchecked, and so is a loss during the drain of bypass quads in a
-restart.
+``test=railloss`` drops ``win_pgood`` three times: under load, with the
+filter stalled and the L1 refusing, and in the drain of bypass quads of
+a restart. ``make powerdown`` drops the rail twice, in the drain of
+bypass quads of a restart and in window mode, each at a random point of
+a cycle. The reference model requires every quad to leave in wave order
+("quads never left") and correct texels from every gather and in every
+lane of a bypass quad ("a bypass quad zeroed by the rail loss"). A lane
+of a window quad must be zero when its line had not returned before the
+fall ("had not returned before the rail loss"), and correct when it
+opened its own group and its line returned at least n + 8 cycles before
+the fall for a group of at most n nodes ("returned ... cycles before the
+rail loss"). Any other lane of a quad held at the loss or accepted
+before ``win_off_ok`` rises again may be correct or zero. The power
+monitor rejects a quad accepted from 4 cycles after the fall until
+``win_off_ok`` rises ("accepted during the rail-loss sweep"). It allows
+line requests for 16 cycles after the fall and rejects any later one
+("outside window mode"), which checks the flush of the L1 staging.
+Line requests after the fall go through the reference model, which
+allows one request for a line that no held quad needs ("second stale
+line request", "after the rail loss:"). ``test=railloss`` reads STATUS
+in the sweep ("switching during the rail-loss sweep") and
+STATUS.rail_lost after the losses ("after rail loss 1", "rail_lost
+holds"), and waits for each restart ("restart after rail loss 1").
+``make powerdown`` checks that the clamps keep unknown values out of
+the top, and its self-tests with the clamps removed, and with the loss
+ignored in the drain of a restart, must fail. A line request torn by the
+clamps is never presented in these runs, because zero-delay simulation
+closes every clamp bit at once, so the allowance of one stale request
+is not exercised.
 
 5.5 Order at a switch
 ---------------------
@@ -636,44 +729,55 @@ any order the block produces is correct, and a test must accept it.
      - Order free. The reference model accepts any
    * - Line return outside window mode
      - Ignored
-     - Unchecked
+     - After a rail loss, reference model in ``test=railloss`` ("had not
+       returned before the rail loss"). None is due after the clamps
+       close for a switch (section 2.4)
    * - Return during rst_n
      - Ignored
-     - Unchecked
+     - ``test=reset``, reset monitor ("data of an L1 return offered
+       during rst_n")
    * - rst_n during a transfer on any port
      - No transfer takes place. An offered quad is not taken, a quad on
        the out port is dropped and a granted request returns nothing
      - ``test=reset`` ("during rst_n"), reference model
    * - Packet arriving during ring_rst_n
      - Dropped
-     - Unchecked
+     - ``test=reset``, ring monitor ("ring packet ... arrived during
+       ring_rst_n", "ring packet out")
    * - CTRL write, then read
      - Packets are served in arrival order, one a ring_clk cycle, so the
        read returns the value written
      - ``test=ring``, ring monitor
    * - Two CTRL writes within one transfer to clk
      - The later value is applied, and the earlier may be skipped
-     - Unchecked
+     - ``test=ring`` ("two CTRL writes within one transfer")
    * - CTRL write during a switch
      - Taken when the switch ends
      - ``test=modes`` ("switch with a pending CTRL write")
-   * - CTRL.window = 0 after a restart's wait
+   * - CTRL.window = 0 during a restart's wait or count
+     - The restart ends and win_off_ok rises
+     - ``test=modes`` during the wait ("restart cancelled"). Unchecked
+       during the count
+   * - CTRL.window = 0 from a restart's bank reset until window mode
      - Taken once the block enters window mode, which then switches back
-     - Unchecked
+     - ``test=modes``, written in the drain of bypass quads
+       ("CTRL.window = 0 after the restart's wait")
    * - win_pgood fall in a restart before the clamps open
      - The count starts again, with no error
      - ``test=modes`` ("window after the pgood dip", "restart while the
        rail is removed")
    * - win_rail_on falls alone in window mode
      - Ignored
-     - Unchecked
+     - ``test=modes``, power monitor ("win_rail_on fell alone in window
+       mode")
    * - Rail loss under traffic
      - As section 5.4 states
      - ``test=railloss``, ``make powerdown``
    * - Rail loss while bypass quads drain in a restart
      - Bypass returns are written ahead of the sweep, so the bypass
        quads keep their texels
-     - Unchecked
+     - ``test=railloss``, reference model ("a bypass quad zeroed by the
+       rail loss"), and ``make powerdown``
 
 7 Throughput and latency
 ========================
@@ -728,12 +832,14 @@ The table gives the figure and check of each rate.
 8.1 Checks
 ----------
 
-The self-checking testbench (``tests/lsw_tb.sv``) runs eleven times in
-sign-off's bench check, and each run is named as sign-off prints it
+The self-checking testbench (``tests/lsw_tb.sv``) runs twelve times in
+sign-off's bench check, on the release's RTL (``rtl/`` with the patches
+of ``eco/``), and each run is named as sign-off prints it
 (``test=directed``, or ``test=random,seed=1,latency=4``). A rule counts
 as checked only where a check compares the outcome, and a check is
 cited by its run and the first words of its error message. The
-monitors below run in every run.
+monitors below run in every run, except the restart monitor, which runs
+in ``test=reset``.
 
 .. list-table::
    :header-rows: 1
@@ -747,11 +853,19 @@ monitors below run in every run.
        with its payload and four texels, a zero lane being allowed only
        after a rail loss. Every granted line against the held quads and
        their entries, and every gather against the oldest quad not yet
-       gathered
+       gathered. A window lane after a rail loss must be zero when its
+       line had not returned before the fall, and correct when it opened
+       its own group and its line returned at least n + 8 cycles before
+       the fall for a group of at most n nodes. A bypass quad keeps its
+       texels. One line request after a rail loss may be for a line that
+       no held quad needs
      - "expected quad", "lane ... expected", "the wave holds none",
        "quads never left", "no held quad needs it", "times for ...
        entries", "sent ahead of older quad", "matches no held quad",
-       "still waiting for the return"
+       "still waiting for the return", "had not returned before the rail
+       loss", "returned ... cycles before the rail loss", "a bypass quad
+       zeroed by the rail loss", "after the rail loss:", "second stale
+       line request"
    * - L1 model
      - Address, offset and tag of every request, and every granted tag
        against the returns still due
@@ -763,22 +877,92 @@ monitors below run in every run.
      - "out_valid fell before the transfer", "output changed before its
        transfer"
    * - Reset monitor
-     - in_ready, out_valid and l1_req_valid during rst_n, and in_ready
-       until the reload
-     - "during rst_n", "in_ready rose", "in_ready still low", "unknown
-       control output"
+     - in_ready, out_valid and l1_req_valid from the second cycle of
+       rst_n, in_ready until the reload, and every quad that leaves
+       against the data of L1 returns offered during rst_n
+     - "during rst_n (cycle", "in_ready rose", "in_ready still low",
+       "unknown control output", "data of an L1 return offered during
+       rst_n"
+   * - Restart monitor (``test=reset``)
+     - With the rail good throughout a restart, in_ready from the second
+       cycle after the clamps open until every quad accepted before then
+       has left, and the line request of the first quad accepted after
+       that, within 14 cycles of its acceptance
+     - "in_ready high", "first quad after the bank reset"
    * - Power monitor
      - The hold of win_off_ok, the drain before it rises, the mode of
        every request, ingress during a drain and the time of window
-       entry
+       entry. Ingress closed in the drain of bypass quads and from 4
+       cycles after a rail loss until win_off_ok rises, and win_off_ok
+       held where a run requires it
      - "win_off_ok fell after only", "win_off_ok rose with", "outside
        window mode", "must stay in bypass mode", "bypass quads are in
        the block", "accepted while the block drains for bypass",
-       "window mode with the rail good for"
+       "window mode with the rail good for", "accepted while bypass
+       quads drain", "accepted during the rail-loss sweep", "win_off_ok
+       became"
    * - Ring monitor
-     - Every field of ring_out_* in every ring_clk cycle
+     - Every field of ring_out_* in every ring_clk cycle, and the
+       unlisted bits of CTRL and STATUS
      - "ring packet out", "ring_out_valid is", "was not forwarded",
-       "never came back"
+       "never came back", "unlisted bits of", and "ring packet ...
+       arrived during ring_rst_n" in ``test=reset``
+
+The runs below read STATUS while a switch, a drain and a sweep are
+under way and at the 3-cycle bound after each edge of ``win_off_ok``,
+write CTRL twice within one transfer and just before ``ring_rst_n``,
+hold ``ring_rst_n`` past ``rst_n``, lower ``win_rail_on`` alone, count
+the bypass quads taken in a restart and drop the rail in the drain of
+bypass quads. The table gives the rule, the run and the messages of
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Rule
+     - Run
+     - Error messages
+   * - STATUS.switching in a switch, in the drain of bypass quads and in
+       a sweep
+     - ``test=modes`` and ``test=railloss``
+     - "switching during the drain to bypass", "switching during the
+       rail-loss sweep", "... switching during the drain of bypass
+       quads"
+   * - STATUS lags by at most 3 ring_clk cycles (bits 0, 1 and 3)
+     - ``test=modes``, at both edges of win_off_ok
+     - "STATUS as win_off_ok rose", "STATUS as win_off_ok fell"
+   * - The later of two CTRL writes within one transfer is applied
+     - ``test=ring``, 0 then 1 in window mode and 1 then 0 in bypass
+     - "two CTRL writes within one transfer"
+   * - A CTRL write before ring_rst_n may be lost, and changes nothing
+       else
+     - ``test=ring``, a write of 0 in bypass 1 to 9 ring_clk cycles
+       before the reset
+     - "CTRL write of 0"
+   * - No restart begins before the reload
+     - ``test=ring``, ring_rst_n held 40 ring_clk cycles past rst_n, in
+       three passes
+     - "... restart began before the configuration reload"
+   * - Packets arriving during ring_rst_n are dropped
+     - ``test=reset``, a packet in every ring_clk cycle of the reset
+     - "ring packet ... arrived during ring_rst_n", "ring packet out"
+   * - A fall of win_rail_on alone in window mode is ignored
+     - ``test=modes``
+     - "win_rail_on fell alone in window mode"
+   * - Bypass quads are accepted through the wait and the count of a
+       restart
+     - ``test=modes`` and ``test=railloss``, at most 4 cycles in a row
+       without one
+     - "... no bypass quad taken for"
+   * - CTRL.window = 0 after the count is taken once the block is in
+       window mode
+     - ``test=modes``, written in the drain of bypass quads
+     - "CTRL.window = 0 after the restart's wait"
+   * - Bypass quads keep their texels through a rail loss in the drain
+       of a restart
+     - ``test=railloss``, third loss
+     - "a bypass quad zeroed by the rail loss"
 
 The other checks are named as their targets and sign-off print them.
 
@@ -790,8 +974,9 @@ The other checks are named as their targets and sign-off print them.
      - Covers
      - Pass line
    * - ``make powerdown``
-     - Netlist of both levels in four states through a switch-off and
-       a rail loss, with its own L1 model and regulator
+     - Netlists of the release in four states through two switch-offs, a
+       rail loss in the drain of bypass quads of a restart and one in
+       window mode, with its own L1 model and regulator
      - POWERDOWN PASS
    * - ``make resetx``
      - Netlist outputs during and after each reset, from unknown
@@ -803,6 +988,11 @@ The other checks are named as their targets and sign-off print them.
      - Protocol model runs ``lsw_messages``, ``live_messages`` and
        ``lsw_insert_loop``
      - model: NAME passed
+   * - ``make bench-selftest``
+     - Each patch ``tests/cases/bench_NAME.patch`` breaks one rule in a
+       scratch copy of the release's RTL, and every run that the patch
+       names must fail, one of them with the patch's message
+     - SELFTEST PASS NAME, for each patch
    * - Sign-off crossings, sdc, slack and goals checks
      - Synchronizers on the asynchronous inputs, port budgets, timing
        and the bench's figures
@@ -824,58 +1014,31 @@ The rules below have no check that compares their outcome.
    * - Rule
      - Section
      - Reason
-   * - in_ready low during the drain of bypass quads in a restart
-     - 2.2, 5.3
-     - No run watches ingress in that drain
-   * - in_ready low during the rail-loss sweep
-     - 2.2, 5.4
-     - A quad accepted during the loss may leave either way
-   * - Returns ignored during rst_n
-     - 2.4, 4
-     - The L1 model drives no return after the first cycle of rst_n
-   * - Line returns ignored after the clamps close or after a rail loss
-     - 2.4, 5.4
-     - Late returns follow each rail loss, but no check would see one
-       taken
-   * - Packets dropped during ring_rst_n
-     - 2.6, 4
-     - No run sends a packet during ring_rst_n
-   * - A fall of win_rail_on alone outside the restart's count
+   * - Line returns ignored after the clamps close for a switch
+     - 2.4
+     - Unreachable within the L1 contract, because every granted line
+       serves a held quad and the drain waits for every quad, so no
+       line return is due when the clamps close
+   * - A fall of win_rail_on alone in the bank reset, the clamp delay or
+       a drain
      - 2.7
-     - No run lowers it alone in window mode
-   * - Unlisted bits of CTRL and STATUS read 0
+     - No run lowers it alone then
+   * - STATUS.rail_lost lags by at most 3 ring_clk cycles
      - 3
-     - Only bit 0 of CTRL and bits [3:0] of STATUS are compared
-   * - STATUS.switching during a switch and during a sweep
-     - 3
-     - STATUS is read only after each switch and sweep has ended
-   * - STATUS lags by at most 3 ring_clk cycles
-     - 3
-     - The testbench waits at least 4 cycles before it reads STATUS
-   * - Only the last of two CTRL writes within one transfer is certain
-     - 3, 6
-     - No run writes two values within one transfer
-   * - A CTRL write before ring_rst_n may be lost
-     - 4
-     - No run writes CTRL near a ring reset
-   * - No restart begins before the reload
-     - 4
-     - The reload lands long before the 256-cycle hold of win_off_ok
-       ends
-   * - Bypass quads accepted throughout the restart's wait
-     - 5.3
-     - No run counts gathers during the wait
-   * - CTRL.window = 0 after the restart's wait
+     - The time of the loss inside clk is not visible at a port
+   * - STATUS.window_active reads 1 in the drain of a switch to bypass
+     - 3, 5.2
+     - The read in that drain in ``test=modes`` masks bit 0
+   * - A CTRL.window of 0 during the 64-cycle count ends the restart
      - 5.3, 6
-     - No run writes it then
-   * - Which lanes of a window quad leave as zero, and the zeros of
-       window quads not yet sent toward the banks
+     - ``test=modes`` ends a restart only during its wait
+   * - Bypass quads accepted during the bank reset and the clamp delay
+       of a restart
+     - 5.3
+     - The gap check of ``test=modes`` and ``test=railloss`` ends with
+       the count
+   * - A line request torn by the clamps as the rail falls is presented
+       at most once
      - 5.4
-     - The reference model accepts a correct or a zero texel in every
-       lane of a quad held at the loss or accepted during it
-   * - A stale line request is presented at most once
-     - 5.4
-     - Any line request is accepted for 16 cycles after the fall
-   * - Rail loss during the drain of bypass quads in a restart
-     - 5.4, 6
-     - No run, and no netlist simulation, drops the rail then
+     - Zero-delay simulation closes every clamp bit at once, so the
+       allowance of one stale request is never used

@@ -5,23 +5,24 @@ Allspice-LSW power-down and reset simulations
 1 Design under test
 ===================
 
-Two testbenches run the final netlist of ``lsw_top`` with the final
-netlist of ``lsw_bank`` linked under its four bank instances. The layout
-flow's last stage writes these netlists from the final databases, from
-which the hand-off's netlists are also written, so the clamps, the power
-control, the bank reset, the scan chains, the clock trees and the
-repair buffers are the gates that are built. Every cell starts unknown
-and is simulated in four states, with the kit's cell models and no
-delays. Neither bench is part of the sign-off run.
+Two testbenches run the netlists of the release, that of ``lsw_top``
+with that of ``lsw_bank`` linked under its four bank instances. They are
+the routed netlists of both levels after the release's functional ECO
+(``build/top/eco`` and ``build/bank/eco``), which the ECO stage writes
+from the changed databases, so the clamps, the power control, the bank
+reset, the scan chains, the clock trees and the repair buffers are the
+gates that are built. Every cell starts unknown and is simulated in
+four states, with the kit's cell models and no delays. Neither bench is
+part of the sign-off run.
 
 The table below gives the parts of the simulation.
 
 =================== ================================================================
 Part                Source
 =================== ================================================================
-Top netlist         ``build/top/final/lsw_top.v``, routed and scan-inserted, banks
-                    kept as instances
-Bank netlist        ``build/bank/final/lsw_bank.v``, one module for all four banks
+Top netlist         ``build/top/eco/lsw_top.v``, routed, scan-inserted and changed
+                    by the functional ECO, banks kept as instances
+Bank netlist        ``build/bank/eco/lsw_bank.v``, one module for all four banks
 Standard cells      Kit models of RVT, with renamed copies for LVT and SLVT made in
                     the build folder, because the kit models RVT only
 Taps and fill       The kit's empty modules, copied for LVT and SLVT in the same way
@@ -53,9 +54,9 @@ buffers between the bank's ``rst_n`` pin and its reset register, so
 the rail model finds that register by following buffers back from its
 D pin.
 
-``SIM_STAGE=synth`` runs both benches on the synthesized netlists
-instead. A run never starts a layout stage, so it stops when a final
-netlist is missing.
+``SIM_STAGE=synth`` runs both benches on the synthesized netlists of
+the release's RTL instead. A run never starts a layout stage, so it
+stops when a final netlist is missing.
 
 2 Power-down testbench
 ======================
@@ -64,15 +65,32 @@ netlist is missing.
 ------------
 
 The testbench (``sim/powerdown_tb.sv``) runs traffic throughout and
-drops the window rail twice. The first drop follows the normal
+drops the window rail three times. The first drop follows the normal
 sequence, in which the regulator removes VDD_WIN only after
-``win_off_ok`` has risen, and comes while bypass quads flow. The second
-drop comes in mid-traffic in window mode, without ``win_off_ok``, at a
-random point of a cycle. The window must restart after each re-power. The testbench has its own L1
-model, which grants 85% of the requests and returns every line and
-gather 8 cycles after its grant. The regulator follows the rules of the
-interface document, section 2.7, so the rail is switched on only after
-``win_off_ok`` has fallen.
+``win_off_ok`` has risen, and comes while bypass quads flow.
+
+The second drop comes in the drain of bypass quads that ends a restart.
+After a second switch to bypass and removal of the rail, window mode is
+requested again and the rail returns. The clamps open 338 cycles after
+``win_off_ok`` falls (the 256-cycle wait, the 64-cycle count, 16 cycles
+of bank reset and 2 of delay). The L1 and the filter refuse from 32
+cycles before that, so the bypass quads stay in the block and the drain
+cannot end. Eight cycles after the clamps open, STATUS must show
+switching alone and at least one bypass quad must be held. The rail and
+``win_pgood`` then fall at a random point of a cycle. The L1 and the
+filter keep refusing until ``win_off_ok`` rises, because the sweep must
+not wait for the bypass quads. The held quads take their texels from
+the L1, so every lane must be correct. STATUS.rail_lost must be set,
+the rail returns once ``win_off_ok`` has fallen, and the window must
+restart and carry 500 cycles of traffic.
+
+The third drop comes in mid-traffic in window mode, without
+``win_off_ok``, at a random point of a cycle. The window must restart
+after each re-power. The testbench has its own L1 model, which grants
+85% of the requests and returns every line and gather 8 cycles after
+its grant. The regulator follows the rules of the interface document,
+section 2.7, so the rail is switched on only after ``win_off_ok`` has
+fallen.
 
 The table below lists the steps.
 
@@ -89,12 +107,27 @@ Step Action                        Expected
 7    Rail, ``win_rail_on``, then   STATUS.window_active, no rail_lost
      ``win_pgood`` 40 cycles later
 8    Window traffic, 1,500 cycles  Every quad correct
-9    Rail and ``win_pgood`` fall   Sweep, STATUS.rail_lost, bypass mode
+9    Second switch to bypass, then STATUS: not window, off_ok, no rail_lost
+     ``win_rail_on``, the rail and
+     ``win_pgood`` fall
+10   CTRL.window = 1, then rail,   ``win_off_ok`` falls
+     ``win_rail_on`` and
+     ``win_pgood`` back
+11   L1 and filter stalled from 32 STATUS: switching only, bypass quads held
+     cycles before the clamps open
+12   Rail and ``win_pgood`` fall   Sweep without the bypass quads leaving,
+     at a random point of a cycle  STATUS: not window, off_ok, rail_lost
+     in the drain
+13   Stalls end as ``win_off_ok``  Window mode again, rail_lost stays set,
+     rises, rail back after it     every lane correct
+     falls
+14   Window traffic, 500 cycles    Every quad correct
+15   Rail and ``win_pgood`` fall   Sweep, STATUS.rail_lost, bypass mode
      at a random point of a cycle
      in window mode
-10   Bypass traffic, 600 cycles    Every quad correct, no unknown value
-11   Rail and ``win_pgood`` back   Window mode again, rail_lost stays set
-12   Window traffic, then drain    Every accepted quad has left
+16   Bypass traffic, 600 cycles    Every quad correct, no unknown value
+17   Rail and ``win_pgood`` back   Window mode again, rail_lost stays set
+18   Window traffic, then drain    Every accepted quad has left
 ==== ============================= ================================================
 
 2.2 Rail model
@@ -126,7 +159,8 @@ Check                           Rule                                            
 Quad order and payload          Each quad leaving is the oldest of its wave     Reset
 Texels                          Equal to the L1 model's data for the lane       Reset
 Texels at a rail loss           Correct or zero, for quads in the block at the  Rail loss
-                                loss or taken before ingress closed
+                                loss in window mode or taken before ingress
+                                closed. Correct at the loss in a restart drain
 Output hold                     An offered quad keeps its wave and payload      Reset
                                 until taken
 Control outputs                 ``in_ready``, ``out_valid``, ``l1_req_valid``,  Reset
@@ -186,6 +220,8 @@ The table below gives the faults.
 Target               Fault                                      Expected report
 ==================== ========================================== ===============================
 powerdown-selftest   Clamps of ``u_bank0`` removed              A top flip-flop turns unknown
+drain-loss-selftest  Power controller ignores ``win_pgood`` in  A top flip-flop turns unknown
+                     the drain of a restart                     in that phase
 resetx-selftest      No reset on the ``win_off_ok`` register    ``win_off_ok`` unknown in reset
 ==================== ========================================== ===============================
 
@@ -284,5 +320,5 @@ The simulations leave the following unchecked:
   late or out of a line's slot.
 * Resets during traffic in the power-down testbench, and a rail loss
   during a restart before the clamps open.
-* One rail loss a run, at one random point of a cycle chosen by the
-  seed.
+* Two rail losses a run, each at a random point of a cycle chosen by
+  the seed.

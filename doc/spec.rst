@@ -212,6 +212,15 @@ that the ring reset alone never presents a transfer to the clk side.
 STATUS bits are level signals and each has its own synchronizer into
 ``ring_clk``.
 
+From release 1.1 the ring side also marks the transfer that serves the
+clk side's reload request. The mark is a reload bit held with the
+value, and it changes only with the request bit, or while no transfer
+is under way and no reload is asked for. While the reload is pending,
+the clk side acknowledges every transfer but applies only the marked
+one. This is needed because ``rst_n`` clears the acknowledge bit, so a
+request bit flipped before the reset can arrive after it and present an
+old value. The ring side starts no transfer during ``ring_rst_n``.
+
 3 Bank
 ======
 
@@ -233,10 +242,14 @@ head node and node count of one open line, in the fields below.
 Field        Bits    Meaning
 ============ ======= =====================================================
 line         [33:0]  Line address
-slot         [40:34] Line slot
+slot         [40:34] Line slot, written as 0 from release 1.1
 head         [47:41] First node of the group (the newest)
 count        [55:48] Nodes in the group, 1 to 128
 ============ ======= =====================================================
+
+From release 1.1 the slot field is written as zero and the word keeps
+its layout. The slot table maps each slot to its way and set, and
+nothing reads the slot back from the set word.
 
 The valid bit of each way and set is a register, read in I1 from the set
 index registered in I0. Exactly one loop cycle lies between a read and
