@@ -136,10 +136,11 @@ include ci.mk
 # Every level from its RTL to GDS, then the sign-off command, the bank
 # first, and the project's own scripts. Each command runs even when an
 # earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan read-check flat-timing-final \
-                 check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-ir
+SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan-final read-check bench-selftest \
+                 flat-timing-final check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top \
+                 check-ir
 
-.PHONY: signoff signoff-bank signoff-top flat-timing-final
+.PHONY: signoff signoff-bank signoff-top flat-timing-final scan-final
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -160,6 +161,10 @@ signoff-bank: layout-bank eco-bank eco-designs
 
 signoff-top: layout-top eco-top eco-designs
 	signoff run signoff/$(RELEASE_SIGNOFF_top).toml $(SIGNOFF_ARGS)
+
+# Scan shift through the chains of the release's routed netlists
+scan-final: eco
+	$(MAKE) --no-print-directory scan SCAN_STAGE=final
 
 # Flat timing of the routed levels, with sign-off's extraction where it is
 # newer than the netlists
