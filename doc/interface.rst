@@ -339,9 +339,14 @@ The power monitor checks the 256-cycle hold in every run ("win_off_ok
 fell after only"), and ``make resetx`` checks it after ``rst_n``.
 ``test=modes`` lowers ``win_rail_on`` alone for 100 cycles in window
 mode, and requires ``win_off_ok`` to stay low and STATUS to still show
-window mode ("win_rail_on fell alone in window mode"). A fall of
-``win_rail_on`` alone during the bank reset, the clamp delay or a drain
-is unchecked, because no run lowers it alone then.
+window mode ("win_rail_on fell alone in window mode"). In its last
+restart it lowers ``win_rail_on`` alone from halfway through the bank
+reset until window mode is reached, through the clamp delay and the
+drain of bypass quads. Ingress must close as the clamps open on time,
+``win_off_ok`` must stay low, and window mode must be reached with no
+rail loss ("win_rail_on fell alone in the bank reset"). A fall of
+``win_rail_on`` alone in the drain of a switch to bypass is unchecked,
+because no run lowers it alone then.
 
 3 Registers
 ===========
@@ -374,8 +379,9 @@ the table below, where RO marks a read-only field.
      - window_active: the block is in window mode or in the drain of a
        switch to bypass (RO)
      - STATUS reads in ``test=modes``, ``test=ring``, ``test=reset`` and
-       ``test=railloss`` ("STATUS[3:0] is"). The read in the drain to
-       bypass masks this bit
+       ``test=railloss`` ("STATUS[3:0] is"), and in the drain to bypass
+       in ``test=modes`` ("window_active and switching during the drain
+       to bypass")
    * -
      -
      - [1]
@@ -566,14 +572,21 @@ line request while bypass quads remain ("bypass quads are in the
 block"). ``test=modes`` restarts with the rail kept up, with the rail
 off, with ``win_rail_on`` falling as the restart begins, and with a
 ``win_pgood`` fall during the bank reset ("window after the pgood
-dip"). It also ends a restart during its wait ("restart cancelled").
+dip"). It also ends a restart during its wait ("restart cancelled") and
+during its count ("CTRL.window = 0 during the restart's count"). For the
+count, ``win_rail_on`` falls for 4 cycles in every 32, so that the count
+cannot end while the write reaches ``clk``, and ``win_off_ok`` must rise.
 
 ``test=modes`` and ``test=railloss`` offer a quad in every cycle of a
 restart with the rail up, and stall the filter before the clamps open,
 so that bypass quads are still held in the drain. They allow at most 4
 cycles in a row without a bypass quad taken in the wait and the count
-("no bypass quad taken for") and require STATUS to read switching in
-the drain ("switching during the drain of bypass quads"). The power
+("no bypass quad taken for ... cycles of the restart's wait"), and in
+the bank reset and the clamp delay ("no bypass quad taken for ...
+cycles of the bank reset and clamp delay"). The L1 of ``test=railloss``
+refuses only from the opening of the clamps, because a refusing L1 fills
+the gather path and closes ingress. They also require STATUS to read
+switching in the drain ("switching during the drain of bypass quads"). The power
 monitor rejects a quad accepted in the drain ("accepted while bypass
 quads drain"). ``test=modes`` writes CTRL.window = 0 in the drain and
 requires ``win_off_ok`` to stay low until the block has entered window
@@ -584,9 +597,6 @@ clamps open until every quad accepted before then has left ("in_ready
 high"), and the first quad accepted after that to be presented to the
 L1 within 14 cycles of its acceptance ("first quad after the bank
 reset").
-
-A CTRL.window of 0 during the 64-cycle count and bypass quads accepted
-during the bank reset and the clamp delay are unchecked (section 8.2).
 
 5.4 Rail loss
 -------------
@@ -756,8 +766,8 @@ any order the block produces is correct, and a test must accept it.
      - ``test=modes`` ("switch with a pending CTRL write")
    * - CTRL.window = 0 during a restart's wait or count
      - The restart ends and win_off_ok rises
-     - ``test=modes`` during the wait ("restart cancelled"). Unchecked
-       during the count
+     - ``test=modes`` during the wait ("restart cancelled") and during
+       the count ("CTRL.window = 0 during the restart's count")
    * - CTRL.window = 0 from a restart's bank reset until window mode
      - Taken once the block enters window mode, which then switches back
      - ``test=modes``, written in the drain of bypass quads
@@ -1019,24 +1029,12 @@ The rules below have no check that compares their outcome.
      - Unreachable within the L1 contract, because every granted line
        serves a held quad and the drain waits for every quad, so no
        line return is due when the clamps close
-   * - A fall of win_rail_on alone in the bank reset, the clamp delay or
-       a drain
+   * - A fall of win_rail_on alone in the drain of a switch to bypass
      - 2.7
      - No run lowers it alone then
    * - STATUS.rail_lost lags by at most 3 ring_clk cycles
      - 3
      - The time of the loss inside clk is not visible at a port
-   * - STATUS.window_active reads 1 in the drain of a switch to bypass
-     - 3, 5.2
-     - The read in that drain in ``test=modes`` masks bit 0
-   * - A CTRL.window of 0 during the 64-cycle count ends the restart
-     - 5.3, 6
-     - ``test=modes`` ends a restart only during its wait
-   * - Bypass quads accepted during the bank reset and the clamp delay
-       of a restart
-     - 5.3
-     - The gap check of ``test=modes`` and ``test=railloss`` ends with
-       the count
    * - A line request torn by the clamps as the rail falls is presented
        at most once
      - 5.4
