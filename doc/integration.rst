@@ -16,18 +16,39 @@ protocols are specified in the interface document and the structure in
 the specification. These notes give what is needed to place, power,
 clock, test and time the block.
 
-Figures that come from the repository's own files are those of commit
-06d339f. Figures measured on the layout come from ``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout of that commit, which built
-both levels from their RTL, and each one names the part of that run
-that gave it.
+Release 1.1 is a functional ECO of each routed level of release 1.0.
+The RTL, constraints and layout scripts of release 1.0 stay as they
+are, so that ``make`` still rebuilds its databases. The patches in
+``eco/rtl`` and ``eco/constraints`` change copies of them, the changed
+RTL is synthesized, and ``flow/bank/function_eco.tcl`` and
+``flow/top/function_eco.tcl`` carry the changes into the routed
+databases (``build/bank/eco`` and ``build/top/eco``). The table below
+lists the changes.
+
+======== ================================================== =============================================
+Level    Change                                             Cells
+======== ================================================== =============================================
+lsw_bank The slot field of each set word is written as zero 68 removed (7 registers), 14 tie cells added
+lsw_top  After rst_n, the CTRL handshake applies only the   9 removed, 23 added (one register)
+         transfer that serves the reload
+======== ================================================== =============================================
+
+No cell of release 1.0 moved, and the ports, pins and outlines are
+unchanged, so the abstracts of both levels are those of release 1.0.
+The views, simulations and figures below are those of release 1.1.
+Figures that come from the repository's own files are those of the
+commit that the README names for the release. Figures measured on the
+layout come from ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of that commit, which built both levels from their RTL and
+applied the ECOs, and each one names the part of that run that gave
+it.
 
 2 Views
 =======
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-final databases of a build, without running layout, and reads each one
-back with the tool that consumes it. It stops when a final database is
+release's databases of a build, without running layout, and reads each
+one back with the tool that consumes it. It stops when a final database is
 missing or when the views and the GDS were not made from the present
 databases. None of the views is committed.
 
@@ -493,19 +514,20 @@ out of the chains. Each chain reaches its port through an AND gate with
 ``scan_en`` (in the bank for the bank chains), so every ``scan_out`` is
 low outside shift.
 
-The table below gives the chains of both levels as ``make scan`` traced
-and shifted them in the placed databases of ``make signoff`` at commit
-06d339f, and again in the final databases of that run
-(``SCAN_STAGE=final``), with 24 of 24 chains passing each time.
+The table below gives the chains of both levels as ``make scan-final``
+traced and shifted them in the release's databases, with 24 of 24
+chains passing. The bank's ECO took 7 registers out of chain 0 of each
+bank, and the top's ECO put one register into chain 23.
 
 ============== ====== ======== ========== =======
 Ports          Chains Clock    Flip-flops Inverts
 ============== ====== ======== ========== =======
-4b to 4b+2     12     clk      1,276      no
+4b             4      clk      1,269      yes
+4b+1, 4b+2     8      clk      1,276      no
 4b+3           4      clk      1,275      yes
 16 to 21       6      clk      1,004      no
 22             1      clk      999        yes
-23             1      ring_clk 56         no
+23             1      ring_clk 57         yes
 ============== ====== ======== ========== =======
 
 Here b is the bank's index (0 to 3), and ``scan_in[4b+c]`` feeds

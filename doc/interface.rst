@@ -960,11 +960,22 @@ each.
    * - A fall of win_rail_on alone in window mode is ignored
      - ``test=modes``
      - "win_rail_on fell alone in window mode"
-   * - Bypass quads are accepted through the wait and the count of a
-       restart
+   * - A fall of win_rail_on alone in the bank reset, the clamp delay
+       and the drain of bypass quads of a restart is ignored
+     - ``test=modes``, last restart
+     - "win_rail_on fell alone in the bank reset"
+   * - Bypass quads are accepted through the wait, the count, the bank
+       reset and the clamp delay of a restart
      - ``test=modes`` and ``test=railloss``, at most 4 cycles in a row
        without one
-     - "... no bypass quad taken for"
+     - "... no bypass quad taken for ... cycles of the restart's wait",
+       "... cycles of the bank reset and clamp delay"
+   * - STATUS.window_active reads 1 in the drain of a switch to bypass
+     - ``test=modes``, filter stalled
+     - "window_active and switching during the drain to bypass"
+   * - A CTRL.window of 0 during the 64-cycle count ends the restart
+     - ``test=modes``, with win_rail_on low for 4 cycles in every 32
+     - "CTRL.window = 0 during the restart's count"
    * - CTRL.window = 0 after the count is taken once the block is in
        window mode
      - ``test=modes``, written in the drain of bypass quads
@@ -991,8 +1002,9 @@ The other checks are named as their targets and sign-off print them.
    * - ``make resetx``
      - Netlist outputs during and after each reset, from unknown
      - RESETX PASS
-   * - ``make scan``
-     - Shift through every scan chain of both levels
+   * - ``make scan-final``
+     - Shift through every scan chain of both levels, in the release's
+       routed netlists
      - SCAN PASS
    * - ``make model``
      - Protocol model runs ``lsw_messages``, ``live_messages`` and

@@ -46,9 +46,14 @@ in_ready low in the rail-loss sweep        accepted during the rail-loss sweep  
 Stale line request at most once            second stale line request                       stale_request
 Zero lanes at a loss, late returns         had not returned before the rail loss           late_return, loss_lanes
 Loss in the drain of bypass quads          a bypass quad zeroed by the rail loss           loss_bypass_drain
+window_active in the drain to bypass       window_active and switching during the drain    status_window_drain
+CTRL.window = 0 in the restart's count     CTRL.window = 0 during the restart's count      window_off_in_count
+Bypass quads through the bank reset and    cycles of the bank reset and clamp delay        bypass_reset_ingress
+clamp delay
+win_rail_on alone from the bank reset on   win_rail_on fell alone in the bank reset        rail_on_alone_reset
 ========================================== =============================================== ========================
 
-All 23 self-tests pass on the release's RTL, and every one of the
+All 27 self-tests pass on the release's RTL, and every one of the
 twelve runs passes on it (``poppy`` on ``build/eco/bench.f``). The
 power-down simulation of the netlists drops the rail in the drain of a
 restart too, with its own self-test (``drain-loss-selftest``).
@@ -92,13 +97,13 @@ Run                              Release 1.0          Release 1.1
 ================================ ==================== ====================
 test=ring, RTL                   FAIL, 40 errors      PASS
 The other eleven runs, RTL       PASS                 PASS
-Bench self-tests                 7 (before the work)  23 of 23 pass
+Bench self-tests                 1 (before the work)  27 of 27 pass
 ================================ ==================== ====================
 
 4 Not checked
 =============
 
-Seven rules stay without a check, with their reasons, in section 8.2 of
+Four rules stay without a check, with their reasons, in section 8.2 of
 the interface document. Two weaknesses of the new checks are known. A
 line return taken while the banks are held in reset would not show at
 the ports, so the returns check covers gather returns fully and line
