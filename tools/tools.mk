@@ -22,6 +22,14 @@ EQUIV_INPUTS  := tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Arguments: work folder, top, golden RTL folder, changed RTL folder, files
+MUTANT_PROOF        := sh tools/mutant_proof.sh
+MUTANT_PROOF_INPUTS := tools/mutant_proof.sh
+
+# ----------------------------------------------------------------------------
 # Layout and simulation
 # ----------------------------------------------------------------------------
 
