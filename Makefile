@@ -127,6 +127,7 @@ include checks/checks.mk
 -include model/model.mk
 -include scan/scan.mk
 -include timing_flat/flat.mk
+include tests/proofs.mk
 include ci.mk
 
 # ============================================================================

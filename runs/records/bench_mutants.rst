@@ -139,3 +139,132 @@ and the slot exhaustion step bounds the count from above only.
 
 The bench's new runs reach the netlist simulations (gatesim) with the
 next whole sign-off run.
+
+6 Slot capacity and mutant proofs
+=================================
+
+The bank's survivors of section 5 were taken up on the working tree
+on top of fc8c117.
+
+6.1 Slot capacity
+-----------------
+
+The slot exhaustion step of the exhaust run now offers each bank one
+quad of one line, then 40 quads of four new lines, line i in set
+i mod 64, while the L1 refuses. The first 128 lines fill both ways of
+every set and take every slot, so the slots and nodes run out together.
+The expected count comes from the reference model, whose slot capacity
+follows the specification, sections 3.4 and 3.5 (128 slots, 137
+entries, then three quads in the merge register and skid buffer). Each
+bank takes exactly 38 quads. The error message is "slot capacity".
+
+The two mutants of the slot free list were written as patches of a
+scratch RTL copy, and ``make bench-selftest`` passed on all three
+patches. The table below gives the exhaust run on each.
+
+========================= ============================== ===========================
+Patch                     Change                         Result
+========================= ============================== ===========================
+bench_slot_lost           Slot 93 never picked (94)      37 of 38 quads a bank, FAIL
+bench_slot_subtree_lost   Slots 48 to 55 hidden (97)     36 of 38 quads a bank, FAIL
+========================= ============================== ===========================
+
+::
+
+    ERROR at 1787.000 ns: bank 0 slot capacity: 37 quads taken while the L1 refused, expected 38
+
+6.2 Proofs
+----------
+
+No run can catch mutants 6 and 28 of the bank and 108 of the top, so
+``make mutant-proofs`` proves each against the unmodified RTL with the
+equivalence checker, beside a change close to it that is not
+equivalent and must fail. A proof that gives no answer fails. The
+table below gives the results of one run, 8 of 8 passed in 8 minutes.
+
+===================== ========================================== ================= ======
+Case                  Method                                     Result            Time
+===================== ========================================== ================= ======
+6                     Against the RTL with the sets renamed,     equivalent        38 s
+                      register by register, complements allowed
+6, register file      Address bit 2 inverted at both ports,      equivalent        118 s
+                      against the model, both directions
+28                    Set array from its model, both directions  equivalent        46 s
+108                   Egress alone, both directions              equivalent        19 s
+6, read address only  As 6                                       difference found  75 s
+6, register file      As above, read port only                   difference found  20 s
+28, head bit 0        As 28                                      difference found  119 s
+108, list of two      As 108                                     difference found  44 s
+===================== ========================================== ================= ======
+
+Mutant 6 inverts bit 2 of the set index wherever it is used, so it
+renames the sets. The proof rests on a lemma: a store whose every read,
+write, set and clear passes its address through the same bijection
+behaves at its ports as the store without it, when its start contents
+are unknown or are mapped onto themselves. The register file case of
+the lemma is proved above. The valid bits start at zero, and the
+renaming patch changes every place where they are read, set or
+cleared.
+
+The direct proofs were seen to fail. With the register files compared at
+their pins, mutant 6 differs at read address bit 2 of both set-array
+files and mutant 28 at write data bit 34 of way 0, both in about 30 s.
+With the set arrays built from their models, the proof of mutant 6 gave
+no answer after 11 min 46 s, and the proof of the renamed valid bits
+alone gave none after 7 min 46 s.
+
+The slot field of a set word (bits 40 to 34) is read only to be
+written back. In the word read, only the hit multiplexers of the insert
+(``slot_next0``, ``slot_next1``) take it, and they write it into the
+new word, which the forwarding register returns to the same
+multiplexers. The issue stage reduces it into ``unused_slot``, which
+nothing reads, and takes the issued slot from the issue queue. In the
+current bank synthesis, 42 cells serve the field alone, the forwarding
+register's bits 40 to 34 (7 flip-flops) and 35 gates, 6.0 um2 of the
+2,842 um2 cell area.
+
+6.3 Mutant 100
+--------------
+
+Mutant 100 writes the slot table and issue queue rows of the prefetched
+slot in every cycle with a slot ready. It is equivalent only under the
+line return protocol: with free inputs, a return of a queued slot frees
+it, the slot is prefetched while still queued, and the extra write
+changes its row. The equivalence checker holds inputs only at
+constants, and found 1,792 differing points in 41 s.
+
+An induction with the open formal tools was tried instead. The proof
+pairs the design with the mutant's extra rows and must show that the
+queue head and the looked-up slot row read the same in both. The
+environment returns a line only for a slot issued and not yet returned.
+Its invariants keep every slot in one place at most (free list,
+prefetch, queue, issue pipeline, L1, port register, node walk), the
+queue pointers consistent, and a ghost pairing of queue rows with slots
+so that a full queue leaves no slot to prefetch without a count over
+128 slots. The base case passed. The induction step was not decided in
+30 minutes on the whole bank, nor in 20 minutes with the register
+files, the insert FIFO, the node list, the hit logic and the end of the
+node walk cut free, and a property-directed search timed out on each
+property. The ghost pairing alone was proved for 16 rows in 55 s but not
+for 128 rows in 10 minutes. A proof would need an engine that keeps the
+rows as arrays with quantified invariants, or a written proof of the
+pairing, so mutant 100 stays a survivor.
+
+6.4 Results
+-----------
+
+``signoff run signoff/lsw_bank.toml --only bench,mutants -j 4`` on the
+working tree passed the bench (15 of 15 items) and gave the figures
+below. Mutants 94 and 97 are caught by the exhaust run.
+
+===== ======= ============================ ============================
+Level Draw    Before                       After
+===== ======= ============================ ============================
+Bank  all     28 of 30                     28 of 30
+Bank  control 17 of 20 (1 equivalent)      19 of 20 (1 equivalent)
+===== ======= ============================ ============================
+
+Sign-off still lists 6, 28 and 100 as survivors, because its own proof
+does not decide them. Mutants 6 and 28 of the bank and 108 of the top
+are proved equivalent by ``make mutant-proofs``. Mutant 100 is unproved,
+and no run can catch it while the L1 keeps the protocol. The twelve bench runs of the top pass.
