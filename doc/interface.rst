@@ -101,7 +101,7 @@ that left would fail the same model.
      - Power monitor, from 4 cycles after the fall until ``win_off_ok``
        rises ("accepted during the rail-loss sweep"), in ``test=railloss``
    * - Front end full
-     - ``test=exhaust`` ("took 160 lines", "node capacity") and the
+     - ``test=exhaust`` ("slot capacity", "node capacity") and the
        reference model
 
 2.3 L1 request (east)
@@ -702,8 +702,9 @@ any order the block produces is correct, and a test must accept it.
        conflict drain"), reference model
    * - No free line slot or node in a bank
      - The bank's inserts wait until a line's last node is extracted
-     - ``test=exhaust`` ("took 160 lines", and "node capacity" with
-       exactly the 72 quads a bank that the reference model gives)
+     - ``test=exhaust`` ("slot capacity" and "node capacity", with
+       exactly the 38 and 72 quads a bank that the reference model
+       gives)
    * - All 128 quad tags in use
      - in_ready low until a quad leaves
      - ``test=exhaust`` ("tag exhaustion", 128 to 135 quads held)
@@ -1010,6 +1011,11 @@ The other checks are named as their targets and sign-off print them.
      - Protocol model runs ``lsw_messages``, ``live_messages`` and
        ``lsw_insert_loop``
      - model: NAME passed
+   * - ``make mutant-proofs``
+     - Equivalence proofs of the mutants that no run can catch (bank 6
+       and 28, top 108), each beside a close change that is not
+       equivalent and must fail
+     - PROOF PASS, for each case
    * - ``make bench-selftest``
      - Each patch ``tests/cases/bench_NAME.patch`` breaks one rule in a
        scratch copy of the release's RTL, and every run that the patch
