@@ -11,8 +11,6 @@ ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
 ECO_SDC_PATCHES := $(sort $(wildcard eco/constraints/*.patch))
 ECO_RTL_DIR     := build/eco/rtl
 ECO_SDC_DIR     := build/eco/constraints
-BANK_ECO    := build/bank/eco
-TOP_ECO     := build/top/eco
 
 ECO_BANK_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BANK_RTL))
 

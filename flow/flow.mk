@@ -11,6 +11,10 @@ TOP_FINAL   := build/top/final
 BANK_VIEWS  := $(BANK_LAYOUT)/views
 TOP_VIEWS   := $(TOP_LAYOUT)/views
 
+# The functional ECOs of the release (eco/eco.mk)
+BANK_ECO    := build/bank/eco
+TOP_ECO     := build/top/eco
+
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 BANK_FLOW   := flow/bank/settings.tcl $(FLOW_COMMON)
 TOP_FLOW    := flow/top/settings.tcl $(FLOW_COMMON)
@@ -208,10 +212,11 @@ doc/images/lsw_bank_placed.png: $(BANK_LAYOUT)/4_place.odb flow/common/image.tcl
 doc/images/lsw_top_placed.png: $(TOP_LAYOUT)/4_place.odb flow/common/image.tcl
 	$(call layout_image,$(TOP_LAYOUT)/4_place.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),0)
 
-doc/images/lsw_bank_routed.png: $(BANK_FINAL)/lsw_bank.odb flow/common/image.tcl
-	$(call layout_image,$(BANK_FINAL)/lsw_bank.def,,1)
+# The routed pictures show the release, with its ECOs
+doc/images/lsw_bank_routed.png: $(BANK_ECO)/lsw_bank.odb flow/common/image.tcl
+	$(call layout_image,$(BANK_ECO)/lsw_bank.def,,1)
 
-doc/images/lsw_top_routed.png: $(TOP_FINAL)/lsw_top.odb flow/common/image.tcl
-	$(call layout_image,$(TOP_FINAL)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),1)
+doc/images/lsw_top_routed.png: $(TOP_ECO)/lsw_top.odb flow/common/image.tcl
+	$(call layout_image,$(TOP_ECO)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),1)
 
 FLOW_TARGETS += layout-bank layout-top
