@@ -61,3 +61,11 @@ release_4814204_top,4814204,top,signoff,23.1,0,10.2,116,0,7266,make signoff SIGN
 drc_seed7_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 7 on the release build: passes on 36 of 98 windows
 drc_seed7_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 7 on the release build: passes on 131 of 651 windows
 handoff_4814204,4814204,both,handoff,20.0,,,,,,make handoff on the release build: 26 views written and read back in 78 s; top timed from the bank's slow Liberty view +20.0 ps against sign-off's +23.1 ps
+drc_seed21_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 21 on the release 1.0 layout: passes on 36 of 98 windows (drc_draws)
+drc_seed22_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 22 on the release 1.0 layout: passes on 36 of 98 windows (drc_draws)
+drc_seed23_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 23 on the release 1.0 layout: passes on 36 of 98 windows (drc_draws)
+drc_seed24_release_bank,4814204,bank,signoff,,,,,0,,--only drc --seed 24 on the release 1.0 layout: passes on 36 of 98 windows (drc_draws)
+drc_seed21_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 21 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
+drc_seed22_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 22 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
+drc_seed23_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 23 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
+drc_seed24_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 24 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
