@@ -33,8 +33,8 @@ machine, two top draws side by side.
 2 Coverage
 ==========
 
-The draws overlap, so six draws of the top cover fewer than 786 distinct
-windows of its 651, and the windows that no draw has reached are not
-known to be clean. Release 1.1 changes 32 cells of the top and 82 of
+Each draw is random, so the six draws of each level may overlap, and
+the windows that no draw has reached are not known to be clean. The
+union of the windows judged was not counted. Release 1.1 changes 32 cells of the top and 82 of
 each bank by ECO, and its own sign-off runs one further draw of each
 level on the changed layouts.
