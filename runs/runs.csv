@@ -69,3 +69,13 @@ drc_seed21_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 21 on the re
 drc_seed22_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 22 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
 drc_seed23_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 23 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
 drc_seed24_release_top,4814204,top,signoff,,,,,0,,--only drc --seed 24 on the release 1.0 layout: passes on 131 of 651 windows (drc_draws)
+eco_bank_stage,fb980f3,bank,function_eco,96.1,0,19.7,,0,3821,flow timing on extracted wires after the bank's functional ECO: 14 tie cells added and 68 cells removed (7 registers); router clean (function_eco_1_1)
+eco_top_first,working tree before fb980f3,top,function_eco,,,,,,,stopped: the live-cell walk missed functional loads behind scan-path buffers and removed 1280 cells (function_eco_1_1)
+eco_top_hold,working tree before fb980f3,top,function_eco,19.2,0,-63.1,,0,,9 cells removed and 23 added; hold miss from the new ring_clk register into clk that the constraints did not name (function_eco_1_1)
+eco_top_stage,fb980f3,top,function_eco,19.2,0,10.4,,0,,flow timing after the top's functional ECO with the constraint patch: 9 cells removed and 23 added; router clean (function_eco_1_1)
+eco_bank_trial,working tree after fb980f3,bank,signoff,103.9,0,19.4,0,0,3821,whole sign-off of the ECO configuration: every check passed but gatesim (its build took the RTL copy before the ring fix was patched in) and record (no row yet) (function_eco_1_1)
+eco_top_trial,8aabdae,top,signoff,,,,,,,sign-off without drc and levels: every check passed but gatesim final test=ring (ring_rst_n changed at the rising edge raced the routed clock tree; the bench changes it at falling edges since d59c32b) (bench_resets_and_rules)
+eco_top_gatesim,d59c32b,top,signoff,,,,,,,--only gatesim on the ECO top: 24 of 24
+ci_fb34e79,fb34e79,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 11 steps passed in 911 s on a loaded machine
+record_d59c32b_bank,d59c32b,bank,signoff,103.9,0,19.4,0,0,3821,make signoff SIGNOFF_ARGS=--record from a clean clone: lsw_bank_eco SIGNOFF PASS; drop VDD_WIN 0.39% VSS 0.40%; mutants 29 of 30 and 19 of 20 (function_eco_1_1)
+record_d59c32b_top,d59c32b,top,signoff,23.1,0,10.2,,0,7267,make signoff SIGNOFF_ARGS=--record from a clean clone: lsw_top_eco SIGNOFF PASS; drop VDD 1.52% VDD_WIN 1.23% VSS 1.63%; every project script passed; 89 min (function_eco_1_1)
