@@ -223,7 +223,7 @@ handoff:
 	done
 	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.odb,$(BANK_RELEASE)/lsw_bank.gds $(filter %.lib,$(BANK_ECO_VIEW_FILES)))
 	$(call handoff_written_from,$(TOP_ECO)/lsw_top.odb,$(TOP_RELEASE_GDS) $(filter %.lib,$(TOP_ECO_VIEW_FILES)))
-	$(foreach view,$(filter %.lib,$(BANK_ECO_VIEW_FILES)),$(call handoff_written_from,$(view),$(TOP_RELEASE_VIEWS)/$(patsubst lsw_bank_%.lib,%,$(notdir $(view))).stamp))
+	$(foreach view,$(filter %.lib,$(BANK_ECO_VIEW_FILES)),$(call handoff_written_from,$(view),$(TOP_RELEASE_VIEWS)/$(patsubst lsw_bank_%,lsw_top_%,$(notdir $(view)))))
 	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.gds,$(TOP_RELEASE_GDS))
 	@cmp -s $(BANK_RELEASE_VIEWS)/lsw_bank.lef $(BANK_VIEWS)/lsw_bank.lef \
 	  || { echo "handoff: the bank's abstract changed, and the top was placed against the old one"; exit 1; }
