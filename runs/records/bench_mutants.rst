@@ -268,3 +268,27 @@ Sign-off still lists 6, 28 and 100 as survivors, because its own proof
 does not decide them. Mutants 6 and 28 of the bank and 108 of the top
 are proved equivalent by ``make mutant-proofs``. Mutant 100 is unproved,
 and no run can catch it while the L1 keeps the protocol. The twelve bench runs of the top pass.
+
+7 Release 1.1
+=============
+
+Release 1.1 draws its mutants from the release's RTL, in which the
+bank's ECO writes the set words' slot field as zero, so mutant 28's line
+no longer exists; its proof on the RTL of release 1.0 (``# base: rtl``)
+is the reason for that ECO. ``make mutant-proofs`` runs the other
+proofs on the release's RTL. The table below gives the mutant check of
+the record run of commit d59c32b (``make signoff SIGNOFF_ARGS=--record``
+on a clean clone).
+
+===== ======= ======================== =====================================
+Level Draw    Caught                   Survivors
+===== ======= ======================== =====================================
+Bank  all     29 of 30                 6 (proved equivalent, make
+                                       mutant-proofs)
+Bank  control 19 of 20, 1 equivalent   100 (unproved, section 6.3)
+Top   all     30 of 30, 2 equivalent   none
+Top   control 19 of 20, 1 equivalent   95 (caught by make read-check)
+===== ======= ======================== =====================================
+
+In the same run ``make mutant-proofs`` passed 8 of 8 cases and ``make
+bench-selftest`` 29 of 29.
