@@ -500,3 +500,16 @@ Changes after the freeze:
   into the synchronizers, which is a crossing that can glitch. The
   registered bits equal the former decodes in every cycle, so the
   ring's STATUS reads are unchanged.
+
+Release 1.1 leaves ``rtl/`` as it is and changes the design through the
+patches of ``eco/``, each carried into the routed database of its level
+by a functional ECO:
+
+- ``eco/rtl/top_ring_reload.patch``: the reload mark of the CTRL
+  handshake (section 2.8). The ring run found that after ``rst_n`` the
+  clk side could take a transfer left over from before the reset as the
+  reload (design review, finding E1). ``eco/constraints`` bounds the
+  new register's crossing as it does the held value.
+- ``eco/rtl/bank_slot_field.patch``: the slot field of the set word is
+  written as zero (section 3.1), because nothing reads it back, as the
+  proof of the bank's mutant 28 showed (design review, finding E2).
