@@ -174,8 +174,8 @@ Target               Runs
 ==================== ==========================================================
 check-floorplan-bank Floorplan and scan check on ``build/bank/layout/4_place.def``
 check-floorplan-top  Floorplan and scan check on ``build/top/layout/4_place.def``
-check-vt-bank        Vt check on the bank's final DEF
-check-vt-top         Vt check on the top's final DEF
+check-vt-bank        Vt check on the DEF of the release's bank (its ECO)
+check-vt-top         Vt check on the DEF of the release's top (its ECO)
 check-ir             IR split on both sign-off reports
 floorplan-check      Floorplan and Vt checks of the levels in
                      ``FLOORPLAN_CHECK_LEVELS`` (CI, default ``bank``)
