@@ -13,6 +13,14 @@ mirrored about the x axis, so that every bank faces the spine with the
 same pins. Both levels are placed in ASAP7 on the asap7sc7p5t site
 (0.054 um by 0.270 um). All sizes below are in micrometres.
 
+The floorplan and the placement are those of release 1.0. The
+functional ECOs of release 1.1 moved no cell, so a figure of the placed
+database of release 1.0 is also one of the placement of release 1.1.
+``make signoff`` at commit d59c32b rebuilt the layout stages of release
+1.0 from the RTL and then applied the ECOs. Figures of the layout stages
+and of the routed levels come from that run unless another run is
+named.
+
 2 Bank
 ======
 
@@ -26,9 +34,9 @@ the width. That ratio gives the top level a shape of about 3:2 (section
 the clock gets a buffer before the outline is derived, because the swap
 adds 13.1% to the synthesized cell area and the port buffers another
 3.5%. A margin of 1.08 is kept between the die and the core on every
-side. The table below gives the derivation for the netlist of ``make
-signoff`` at commit 06d339f, with the utilisation after placement from
-the floorplan check of that run.
+side. The table below gives the derivation for the netlist of release
+1.0 in ``make signoff`` at commit 06d339f, with the utilisation after
+placement from the floorplan check of that run.
 
 ============================== ================
 Item                           Value
@@ -45,10 +53,11 @@ Utilisation after placement    49.3%
 
 The width is snapped to 0.432, where the site and the M3 and M5 tracks
 meet, so that the mirrored copies keep their pins on the top's tracks.
-The height is snapped to two rows. In the same run the clock tree and
-the repairs bring the utilisation to 53.8% at the global route, and the
-hold buffers of the last repair to 54.2% as sign-off counts it (25,347
-cells without taps and fill).
+The height is snapped to two rows. The clock tree and the repairs
+bring the utilisation to 53.8% at the global route, and in release 1.0
+the hold buffers of the last repair bring it to 54.2% as sign-off
+counts it (25,347 cells without taps and fill). After the bank's ECO of
+release 1.1 sign-off counts 54.1% (25,293 cells).
 
 2.2 Register files
 ------------------
@@ -138,7 +147,8 @@ delays count from the register nearest the mean clock arrival. Setup
 and then hold are repaired at both corners.
 
 The table below gives the tree at the slow corner, as the tree builder
-reported it in ``make signoff`` at commit 06d339f.
+reported it in ``make signoff`` at commit d59c32b. The bank's ECO later
+took 7 of the flip-flops off the tree and left its buffers in place.
 
 ============================== ==========================================
 Item                           Value
@@ -175,20 +185,20 @@ sign-off's DRC windows. The global route takes a fifth of every layer's
 capacity off for the detailed router. A last stage extracts the routed
 bank, repairs timing and hold, and routes the changed nets again. The
 fill cells of all three threshold flavours then close the rows. The
-table below gives the routed bank of ``make signoff`` at commit 06d339f,
-from the layout logs and the bank's sign-off.
+table below gives the routed bank of ``make signoff`` at commit d59c32b
+after its ECO, from the layout logs and the bank's sign-off.
 
 ============================== ============
 Item                           Value
 ============================== ============
 Global route overflow          0
-Wire, routed                   139,685 um
+Wire, routed                   138,685 um
 Wire on M1                     0 um
-Vias                           250,971
+Vias                           250,182
 Router markers at the end      0
-Placed cells, sign-off         25,347
-Cell area, sign-off            3,829 um2
-Utilisation, sign-off          54.2%
+Placed cells, sign-off         25,293
+Cell area, sign-off            3,821 um2
+Utilisation, sign-off          54.1%
 ============================== ============
 
 The bank passes the sign-off checks of slack, electrical limits, clock
@@ -198,8 +208,8 @@ sign-off read it in that run, in the func mode.
 ============================== ============ ============ ============
 Figure                         Slow         Typical      Fast
 ============================== ============ ============ ============
-Worst setup slack              +103.7 ps    +202.6 ps    +244.6 ps
-Worst hold slack               +52.3 ps     +30.5 ps     +19.4 ps
+Worst setup slack              +103.9 ps    +202.5 ps    +244.7 ps
+Worst hold slack               +53.7 ps     +30.4 ps     +19.4 ps
 ============================== ============ ============ ============
 
 The clock arrives 176 ps after the clock pin on average at the slow
@@ -298,7 +308,7 @@ of one of the memory's own M4 supply rails, where wide metal needs 72 nm.
 M4 takes no wire across its direction, so no other way in is legal.
 
 The table below gives their places in the final top of ``make signoff``
-at commit 06d339f. With the core's M5 straps at 5.4 (section 3.4) in
+at commit d59c32b. With the core's M5 straps at 5.4 (section 3.4) in
 place of the first grid's 10.8, the rule for the pin edges moved
 u_payload 2.592 to the west and both quad store halves 2.592 to the
 east.
@@ -440,7 +450,7 @@ Sum                   1.52%     1.62%     2.03%     2.4%
 
 The bank's rail VDD is VDD_WIN at the top, so the bank's 0.39% adds to
 the top's VDD_WIN drop. The figures come from ``make signoff`` at commit
-06d339f, and the sum is the project's IR split check (``make check-ir``).
+d59c32b, and the sum is the project's IR split check (``make check-ir``).
 The worst nodes of the top lie east of the quad-store memories, at
 (258.8, 96.7) on VSS and (231.1, 69.4) on VDD. The record "Top grid
 against the drop at the bumps" gives the three grids that led to this
@@ -458,7 +468,8 @@ slow corner and 97 to 126 ps at the fast one, for a rising clock at a
 transition of 20 ps), so the tree reaches their clock pins that much
 ahead of the top's registers. The table below gives the trees at the
 slow corner, as the tree builder reported them in ``make signoff`` at
-commit 06d339f.
+commit d59c32b. The top's ECO later added one register to the ring_clk
+tree, on the clock net of ``u_ring.hold_q``.
 
 ============================== ================= =================
 Item                           clk               ring_clk
@@ -488,7 +499,7 @@ east-west traffic has only M2, M4 and M6, so the global route takes a
 tenth of M4 and M6 off for the detailed router, a fifth of M3, M5 and M7
 and 0.3 of M2, which keeps room for pin access. With a fourth off every
 layer the global route overflowed by 931 tracks on M2, M4 and M6, and
-by 116 with the present values in ``make signoff`` at commit 06d339f.
+by 116 with the present values in ``make signoff`` at commit d59c32b.
 
 In an earlier top, M5 and M6 straps at half the bank's density and the
 banks' pins on two layers (section 2.3) each took about a third of the
@@ -503,8 +514,8 @@ flow does. Allowed M1, it ran 22,642 short wires there, and one that ran
 along an OR2x2's pin from via to via broke V0.M1.AUX.3 beside the cell's
 V0 (runs record "Both levels: make signoff from a clean checkout",
 section 4). The table below gives the top of ``make signoff`` at commit
-06d339f, from its layout logs and the congestion map of its global
-route.
+d59c32b before its ECO, from its layout logs and the congestion map of
+its global route.
 
 ================================= ============
 Item                              Value
@@ -515,7 +526,7 @@ Overflow after the repairs        458 tracks
 Peak of a gcell, after repairs    15 tracks
 Worst setup, global route         +1.1 ps
 Worst hold, global route          +10.0 ps
-Router markers, first call        0 (45 s)
+Router markers, first call        0 (62 s)
 Markers after the last stage      0
 ================================= ============
 
@@ -548,16 +559,18 @@ placement. Each chain stays within one clock, and since the scan cells
 have only an inverted output, every chain inverts between its cells.
 Each chain starts at a buffer beside its scan input and ends at an AND
 gate with ``scan_en`` beside its scan output, followed by the port's own
-buffer where it has one, so that the output stays low outside shift. The chain lengths of the current netlists are
-given below, as the floorplan checks of ``make signoff`` at commit
-06d339f counted them.
+buffer where it has one, so that the output stays low outside shift.
+The chain lengths of release 1.1 are given below, as ``make
+scan-final`` traced them in ``make signoff`` at commit d59c32b. The
+floorplan checks of that run count the placed databases, which the
+ECOs left with 1,276 flip-flops in bank chain 0 and 56 in chain 23.
 
 ======= ====== ======================= ============= ===============
 Level   Chains Ports                   Longest chain Load at 100 MHz
 ======= ====== ======================= ============= ===============
 Bank    4      scan_in/scan_out[3:0]   1,276         12.8 us
 Top     7      scan_in/scan_out[22:16] 1,004 (clk)   10.0 us
-Top     1      scan_in/scan_out[23]    56 (ring_clk) 0.6 us
+Top     1      scan_in/scan_out[23]    57 (ring_clk) 0.6 us
 ======= ====== ======================= ============= ===============
 
 A load of the whole block takes as long as the longest chain, 1,276

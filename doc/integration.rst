@@ -35,13 +35,15 @@ lsw_top  After rst_n, the CTRL handshake applies only the   9 removed, 23 added 
 
 No cell of release 1.0 moved, and the ports, pins and outlines are
 unchanged, so the abstracts of both levels are those of release 1.0.
-The views, simulations and figures below are those of release 1.1.
-Figures that come from the repository's own files are those of the
+The views, simulations and figures below are those of release 1.1,
+except the hand-off results of section 2, which are those of release
+1.0. Figures that come from the repository's own files are those of the
 commit that the README names for the release. Figures measured on the
-layout come from ``make signoff SIGNOFF_ARGS=--record`` on a clean
-checkout of that commit, which built both levels from their RTL and
-applied the ECOs, and each one names the part of that run that gave
-it.
+layout or the netlists come from ``make signoff SIGNOFF_ARGS=--record``
+on a clean checkout of commit d59c32b, which built both levels from
+their RTL and applied the ECOs. That run is named ``make signoff`` at
+commit d59c32b below, and each figure names the part of that run that
+gave it.
 
 2 Views
 =======
@@ -80,27 +82,34 @@ testbench      netlist_state.py, storage list,             unchanged
                package and register file models
 ============== ================================ ========== ============================ ====================
 
-``make handoff`` on the clean build of commit 4814204 (the release
-build) wrote the 26 views and the testbench in 78 s, and every read-back
-passed. The LEF of each level and the top's netlist linked into a fresh
-database with every bank pin connected. Every supply pin of the two
-supply netlists lies on a port, and the power intent puts exactly the
-four banks on VDD_WIN. Each Liberty model matches its LEF's pins. The
-SPEF of each corner annotates every loaded net (the 21 drivers of the
-top and 49 of the bank that it leaves out drive no load), and each mode's
-SDC reads back without a warning.
+``make handoff`` on the databases of release 1.1 (the working build of
+commit 3385cf9, whose ECO databases equal those of ``make signoff`` at
+commit d59c32b) wrote the 26 views and the testbench in 73 s, and every
+read-back passed. The LEF of each level and the top's netlist linked
+into a fresh database with every bank pin connected. Every supply pin of
+the two supply netlists lies on a port, and the power intent puts
+exactly the four banks on VDD_WIN. Each Liberty model matches its LEF's
+pins. The SPEF of each corner annotates every loaded net (the drivers
+that it leaves out, 63 in the bank and 21 in the top, drive no load;
+the bank's 14 more than in release 1.0 are the read-data pins of the
+set words' slot field, which the ECO left unconnected), and each mode's
+SDC reads back without a warning. Release 1.0's run (commit 4814204)
+took 78 s with the same results.
 
 The top was also timed in func at the slow corner from the bank's
 hand-off Liberty view in place of its netlist. The table below compares
-that with sign-off. Both figures rest on the register files' typical
-views and are estimates.
+that with the top's sign-off in ``make signoff`` at commit d59c32b.
+Both figures rest on the register files' typical views and are
+estimates.
 
 ============================== ============ =============================================
 Timing                         Setup slack  Worst path
 ============================== ============ =============================================
-Top with the bank's Liberty    +20.0 ps     u_l1_port.broadcast_q[606] to u_bank2/line_data
+Top with the bank's Liberty    +19.2 ps     u_l1_port.broadcast_q[606] to u_bank2/line_data
 Sign-off of the top            +23.1 ps     l1_req_gnt to clockgate$_27/ENA
 ============================== ============ =============================================
+
+Release 1.0's hand-off gave +20.0 ps on the same path.
 
 The difference comes from the hand-off constraints, which hold one port
 reference pin for all corners, and from sign-off's own extraction.
@@ -130,15 +139,15 @@ chip routes nothing across the block.
 ---------
 
 The table below gives each interface with its edge, pin layers and place
-along the edge, as placed in the final top of ``make signoff`` at commit
-06d339f (``build/top/final/lsw_top.def``). Places are the pin centres,
-in um from the die's south-west corner, along y on the west and east
-edges and along x on the north and south edges, and the number of pins
-on each layer is given in parentheses. A budget is the maximum input or
-output delay outside the block in the functional modes (func and
-win_off), counted from the mean clock arrival at the block's registers.
-In scan shift every port takes 40% of the 10 ns shift period (4,000 ps),
-and every minimum delay is 0 ps.
+along the edge, as placed in the top of ``make signoff`` at commit
+d59c32b after its ECO (``build/top/eco/lsw_top.def``). Places are the
+pin centres, in um from the die's south-west corner, along y on the west
+and east edges and along x on the north and south edges, and the number
+of pins on each layer is given in parentheses. A budget is the maximum
+input or output delay outside the block in the functional modes (func
+and win_off), counted from the mean clock arrival at the block's
+registers. In scan shift every port takes 40% of the 10 ns shift period
+(4,000 ps), and every minimum delay is 0 ps.
 
 =============== ====================== ===== ========== ============== ======== =========
 Interface       Ports                  Edge  Layers     Place (um)     Clock    Budget
@@ -195,11 +204,11 @@ Largest transition at an output     100 ps
 Clock uncertainty                   30 ps setup, 8 ps hold
 Derate, cells and wires             0.95 early, 1.05 late
 Derate, register file cells         0.90 early, 1.10 late
-Input capacitance, slow corner      clk 4.78 fF, ring_clk 7.94 fF
+Input capacitance, slow corner      clk 4.78 fF, ring_clk 7.92 fF
 =================================== ===========================================
 
 The capacitances come from the slow Liberty view of the top of ``make
-signoff`` at commit 06d339f. Every port is driven from, or taken by, a
+signoff`` at commit d59c32b. Every port is driven from, or taken by, a
 register next to its pin. The top's sign-off in that run met setup by
 +23.1 ps (``l1_req_gnt`` to a clock gate's enable, SS) and hold by
 +10.2 ps (FF) in every mode with these budgets.
@@ -211,9 +220,9 @@ register next to its pin. The top's sign-off in that run met setup by
 ---------------
 
 The block has three supply nets. The table below gives them with the
-bumps of the final top of ``make signoff`` at commit 06d339f
+bumps of the top of ``make signoff`` at commit d59c32b
 (``build/top/layout/bumps.csv``, written by the grid stage of ``make
-layout-top``).
+layout-top``). The top's ECO left the bumps unchanged.
 
 ======= ====================================== ===== ==================================
 Net     Supplies                               Bumps Switched
@@ -277,7 +286,7 @@ the straps of every layer and the reasons for them.
 The drop budget is 3% of the supply at 1.25 times peak power, of which
 each bank takes 0.6% and the top 1.8%. The table below gives the static
 drop at peak from the sign-off runs of ``make signoff`` at commit
-06d339f, with ideal supplies at the bumps for the top and at the M6
+d59c32b, with ideal supplies at the bumps for the top and at the M6
 supply pins for the bank.
 
 ======== ======= ====== ====== ======
@@ -291,15 +300,12 @@ lsw_top  VSS     1.63%  1.8%   pass
 ======== ======= ====== ====== ======
 
 Peak draw is the workload run's steady window of full-rate sorting, in
-which the top drew 196.7 mW in func at the typical corner, with each
+which the top drew 196.6 mW in func at the typical corner, with each
 bank counted at the 33.1 mW of its own run. The bank's drop and the
 top's add up to 2.03% on VSS, within the 2.4% of the budget at peak.
 
-In that run sign-off still gave the top SIGNOFF FAIL, on its drop check
-alone, because its list of open items still held the VSS drop of an
-earlier grid. With the list emptied, the release run of ``make signoff
-SIGNOFF_ARGS=--release`` on a clean checkout gave both levels SIGNOFF
-PASS (README, section 1).
+Both levels gave SIGNOFF PASS in that run, with the drop check
+passing.
 
 5 Clocks and resets
 ===================
@@ -332,12 +338,12 @@ pins, and the block's own trees take the clock from there to its
 registers. The table below gives the arrival of ``clk`` at every
 register of both levels, through the top's tree and the banks' trees,
 from flat timing of the routed levels (``make flat-timing
-FLAT_STAGE=final`` in ``make signoff`` at commit 06d339f,
+FLAT_STAGE=final`` in ``make signoff`` at commit d59c32b,
 ``flat_func_*.clock.txt``). These are late arrivals in ps after the
 pin, with the number of registers in parentheses.
 
 ======= ================= ================= ================= ======
-Corner  Top (7,029)       Banks (20,424)    Both              Spread
+Corner  Top (7,029)       Banks (20,396)    Both              Spread
 ======= ================= ================= ================= ======
 slow    352.9 to 415.0    329.5 to 375.3    329.5 to 415.0    85.5
 fast    207.5 to 238.7    194.3 to 221.7    194.3 to 238.7    44.4
@@ -347,13 +353,13 @@ The top's Liberty views carry the block's insertion delay as minimum and
 maximum clock tree path arcs at both clock pins, which a chip tree
 builder reads. The table below gives them for a rising clock at an
 input transition of 20 ps, from the views of the top of ``make
-signoff`` at commit 06d339f.
+signoff`` at commit d59c32b.
 
 ======= ===================== =====================
 Corner  clk, min to max (ps)  ring_clk, min to max
 ======= ===================== =====================
-slow    291.3 to 390.1        89.8 to 99.3
-typical 217.7 to 284.9        69.5 to 75.6
+slow    291.3 to 390.1        89.8 to 100.1
+typical 217.7 to 284.9        69.5 to 76.1
 fast    175.0 to 226.0        57.3 to 62.1
 ======= ===================== =====================
 
@@ -491,11 +497,12 @@ section 5.4, gives the lanes that can be zeroed.
 
 The power-down and reset testbenches run these sequences on the final
 netlists of both levels, and the document "Allspice-LSW power-down and
-reset simulations", sections 5 and 6, describes them. Both passed in
-``make signoff`` at commit 06d339f. The power-down run took 3,495 quads
-in order through a switch-off and a rail loss with no unknown value at
-any output, ``scan_out`` included, and the reset run made 6,402 output
-checks over 763 cycles.
+reset simulations", sections 2 and 3, describes them. Both passed in
+``make signoff`` at commit d59c32b. The power-down run took 4,657
+quads in order through two switch-offs, a rail loss in the drain of a
+restart and one in window mode, with no unknown value at any output,
+``scan_out`` included. The reset run made 6,372 output checks over
+763 cycles.
 
 7 Test
 ======
@@ -515,9 +522,10 @@ out of the chains. Each chain reaches its port through an AND gate with
 low outside shift.
 
 The table below gives the chains of both levels as ``make scan-final``
-traced and shifted them in the release's databases, with 24 of 24
-chains passing. The bank's ECO took 7 registers out of chain 0 of each
-bank, and the top's ECO put one register into chain 23.
+traced and shifted them in the release's databases in ``make signoff``
+at commit d59c32b, with 24 of 24 chains passing. The bank's ECO took 7
+registers out of chain 0 of each bank, and the top's ECO put one
+register into chain 23.
 
 ============== ====== ======== ========== =======
 Ports          Chains Clock    Flip-flops Inverts
@@ -569,14 +577,14 @@ shift     scan_en = 1, scan_mode = 1, win_pgood = 1       clk and ring_clk 10 ns
 
 The table below gives the worst slack of the routed block in every mode,
 from the top's sign-off and from flat timing across both levels, both
-in ``make signoff`` at commit 06d339f.
+in ``make signoff`` at commit d59c32b.
 
 =============================== ============ ===========================
 Figure                          Slack        Run
 =============================== ============ ===========================
 Top setup, SS                   +23.1 ps     Top sign-off
 Top hold, FF                    +10.2 ps     Top sign-off
-Flat setup, SS                  +39.5 ps     ``make flat-timing
+Flat setup, SS                  +39.9 ps     ``make flat-timing
                                              FLAT_STAGE=final``
 Flat hold, FF                   +10.2 ps     ``make flat-timing
                                              FLAT_STAGE=final``

@@ -12,8 +12,8 @@ the routed netlists of both levels after the release's functional ECO
 from the changed databases, so the clamps, the power control, the bank
 reset, the scan chains, the clock trees and the repair buffers are the
 gates that are built. Every cell starts unknown and is simulated in
-four states, with the kit's cell models and no delays. Neither bench is
-part of the sign-off run.
+four states, with the kit's cell models and no delays. The sign-off
+command runs neither bench, and ``make signoff`` runs both after it.
 
 The table below gives the parts of the simulation.
 
@@ -32,27 +32,28 @@ Rail model          Written from the bank netlist before each run
 =================== ================================================================
 
 The table below counts the cells of the two netlists that the results
-of section 5 were taken from.
+of section 5 were taken from. The clock tree buffers are those that the
+tree builder placed and those of the register files' clock pins.
 
 =================== ============ ============
 Cells               Top          Bank
 =================== ============ ============
-Scan flip-flops     7,079        5,103
+Scan flip-flops     7,080        5,096
 Other flip-flops    9            0
 Clock gates         258          148
-Clock tree buffers  292          179
-Taps                4,490        1,277
-Fill                478,476      132,883
-Other cells         51,389       20,133
+Clock tree buffers  406          161
+Taps                4,454        1,277
+Fill                466,614      133,858
+Other cells         51,461       19,888
 =================== ============ ============
 
 The nine flip-flops outside the chains are the first stages of the
 synchronizers. The register lists that the testbench checks hold the
-same 7,088 top and 5,103 bank flip-flops by name as those of the
-synthesized netlists. The layout flow puts an input buffer and hold
-buffers between the bank's ``rst_n`` pin and its reset register, so
-the rail model finds that register by following buffers back from its
-D pin.
+same 7,089 top and 5,096 bank flip-flops by name as those of the
+synthesized netlists of the release's RTL. The layout flow puts an
+input buffer and hold buffers between the bank's ``rst_n`` pin and its
+reset register, so the rail model finds that register by following
+buffers back from its D pin.
 
 ``SIM_STAGE=synth`` runs both benches on the synthesized netlists of
 the release's RTL instead. A run never starts a layout stage, so it
@@ -65,26 +66,27 @@ stops when a final netlist is missing.
 ------------
 
 The testbench (``sim/powerdown_tb.sv``) runs traffic throughout and
-drops the window rail three times. The first drop follows the normal
-sequence, in which the regulator removes VDD_WIN only after
-``win_off_ok`` has risen, and comes while bypass quads flow.
+drops the window rail four times, in two switch-offs and two rail
+losses. Each switch-off follows the normal sequence, in which the
+regulator removes VDD_WIN only after ``win_off_ok`` has risen, and
+comes while bypass quads flow.
 
-The second drop comes in the drain of bypass quads that ends a restart.
-After a second switch to bypass and removal of the rail, window mode is
-requested again and the rail returns. The clamps open 338 cycles after
-``win_off_ok`` falls (the 256-cycle wait, the 64-cycle count, 16 cycles
-of bank reset and 2 of delay). The L1 and the filter refuse from 32
-cycles before that, so the bypass quads stay in the block and the drain
-cannot end. Eight cycles after the clamps open, STATUS must show
-switching alone and at least one bypass quad must be held. The rail and
-``win_pgood`` then fall at a random point of a cycle. The L1 and the
-filter keep refusing until ``win_off_ok`` rises, because the sweep must
-not wait for the bypass quads. The held quads take their texels from
-the L1, so every lane must be correct. STATUS.rail_lost must be set,
-the rail returns once ``win_off_ok`` has fallen, and the window must
-restart and carry 500 cycles of traffic.
+The first rail loss comes in the drain of bypass quads that ends a
+restart. After the second switch to bypass and removal of the rail,
+window mode is requested again and the rail returns. The clamps open 338
+cycles after ``win_off_ok`` falls (the 256-cycle wait, the 64-cycle
+count, 16 cycles of bank reset and 2 of delay). The L1 and the filter
+refuse from 32 cycles before that, so the bypass quads stay in the block
+and the drain cannot end. Eight cycles after the clamps open, STATUS
+must show switching alone and at least one bypass quad must be held. The
+rail and ``win_pgood`` then fall at a random point of a cycle. The L1
+and the filter keep refusing until ``win_off_ok`` rises, because the
+sweep must not wait for the bypass quads. The held quads take their
+texels from the L1, so every lane must be correct. STATUS.rail_lost must
+be set, the rail returns once ``win_off_ok`` has fallen, and the window
+must restart and carry 500 cycles of traffic.
 
-The third drop comes in mid-traffic in window mode, without
+The second rail loss comes in mid-traffic in window mode, without
 ``win_off_ok``, at a random point of a cycle. The window must restart
 after each re-power. The testbench has its own L1 model, which grants
 85% of the requests and returns every line and gather 8 cycles after
@@ -228,16 +230,53 @@ resetx-selftest      No reset on the ``win_off_ok`` register    ``win_off_ok`` u
 5 Results
 =========
 
-The commands below were run on the final netlists of the layout of
-commit cb2b3e6 in the build folder, whose SHA-256 digests begin with
-461c1e560d7abf34 (top) and a180e9cf3f2bb6de (bank). The release run,
-``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
-4814204, ran ``make powerdown`` and ``make resetx`` again on its own
-final netlists with the same result lines. Each simulation
-compiles and runs in one step, and the time of each self-test includes
-the synthesis of its faulty top. The logs are written to
-``build/sim/final``, and to ``build/sim/synth`` for the synthesized
-netlists.
+``make signoff`` at commit d59c32b ran ``make powerdown`` and ``make
+resetx`` on the netlists of release 1.1 (``build/top/eco/lsw_top.v``
+and ``build/bank/eco/lsw_bank.v``), whose SHA-256 digests begin with
+1601dbad5b757162 (top) and 2dbd2ef0b303e0f3 (bank). Each simulation
+compiles and runs in one step, and the logs are written to
+``build/sim/final``. The table below gives the results.
+
+===================================== ========= ===================================================
+Command                               Time      Result
+===================================== ========= ===================================================
+``make powerdown``                    99 s      Pass. 4,657 quads, 18,628 lanes, 220 zero lanes in
+                                                the 71 quads of the loss in window mode, 3,586
+                                                line requests, 2,862 gathers, 7,543 cycles of
+                                                all-known checks
+``make resetx``                       2 s       Pass, 6,372 output checks over 763 cycles
+===================================== ========= ===================================================
+
+The lines below are from the power-down log.
+
+.. code-block:: text
+
+   INFO 365 storage flip-flops of the top still unwritten at the first rail drop
+   INFO 12131 of 20384 bank flip-flops unknown after the rail drop
+   INFO 12074 of 20384 bank flip-flops unknown after the rail drop
+   INFO rail loss in a restart drain at 5894.060 ns with 21 bypass quads in the block, L1 request 1
+   INFO 12061 of 20384 bank flip-flops unknown after the rail drop
+   INFO rail loss at 7233.681 ns with 69 quads in the block
+   INFO 19626 of 20384 bank flip-flops unknown after the rail drop
+   COUNTS quads accepted 4657, delivered 4657 (71 in the block at a rail loss), lanes checked 18628, zero lanes 220
+   COUNTS line requests 3586, gathers 2862, ring accesses 87, cycles checked for unknowns 7543 (436 outputs and 7089 top flip-flops each), rail-off cycles 2141 with bank outputs unknown in 2141
+   POWERDOWN PASS: 4657 quads in order through two switch-offs, a rail loss in a restart drain and one in window mode, no unknowns
+
+No top flip-flop turned unknown, no control output was unknown, every
+quad left in order, and every lane that was not zeroed by the loss in
+window mode carried its texel. Every lane of the 21 bypass quads held
+at the loss in the restart drain was correct.
+
+The table below gives the runs of release 1.0, made on the final
+netlists of the layout of commit cb2b3e6 in the build folder (digests
+beginning with 461c1e560d7abf34 and a180e9cf3f2bb6de) with the
+testbench of that release, which dropped the rail once in a switch-off
+and once in a rail loss. The release run of commit 4814204 gave the
+same result lines for ``make powerdown`` and ``make resetx``. The runs
+on the synthesized netlists and the self-tests are not part of ``make
+signoff``, and these are their last recorded results. The logs of the
+synthesized netlists are written to ``build/sim/synth``, and the time
+of each self-test includes the synthesis of its faulty top.
 
 ===================================== ========= ===================================================
 Command                               Time      Result
@@ -251,20 +290,6 @@ Command                               Time      Result
 ``make powerdown-selftest``           72 s      Pass, the check fails as expected
 ``make resetx-selftest``              18 s      Pass, the check fails as expected
 ===================================== ========= ===================================================
-
-The lines below are from the power-down log.
-
-.. code-block:: text
-
-   INFO 17581 of 20412 bank flip-flops unknown after the rail drop
-   COUNTS quads accepted 3495, delivered 3495 (50 in the block at a rail loss), lanes checked 13980, zero lanes 132
-   COUNTS line requests 3099, gathers 1926, ring accesses 64, cycles checked for unknowns 5356 (436 outputs and 7088 top flip-flops each), rail-off cycles 1486 with bank outputs unknown in 1486
-   POWERDOWN PASS: 3495 quads in order through a switch-off and a rail loss, no unknowns
-
-No top flip-flop turned unknown, no control output was unknown, every
-quad left in order, and every lane that was not zeroed by the loss
-carried its texel. The quad and request counts equal those of the
-synthesized netlists at the same seed.
 
 6 Findings
 ==========
@@ -312,8 +337,9 @@ The simulations leave the following unchecked:
   and the current that a powered-down bank draws from its inputs are
   not modelled.
 * Part of the bank state. Registers that the unknown clock pulses do
-  not reach come back with their values from before the loss (8,281 of
-  20,412 after the switch-off, 2,831 after the loss).
+  not reach come back with their values from before the drop (8,253 of
+  20,384 after the first switch-off, 8,310 after the second, 8,323 after
+  the loss in the restart drain and 758 after the loss in window mode).
 * Scan. ``scan_en`` and ``scan_mode`` are held at 0, so the open clamps
   of scan mode are not exercised.
 * The L1. Returns come at one fixed latency, and no gather comes back

@@ -21,21 +21,24 @@ an AND gate with ``scan_en``, inside the bank for the bank chains and in
 the top for the top's own, so every ``scan_out`` of the block is 0
 outside shift.
 
-The table below gives the chains of the final design. The lengths are
-those that ``make scan`` traced in ``make signoff`` at commit 06d339f,
-in the placed databases of both levels, and that the floorplan checks
-of the same run counted. The final databases of that run give the same
-chains (section 2.3).
+The table below gives the chains of release 1.1. The lengths are those
+that ``make scan-final`` traced in the databases of both levels after
+the functional ECOs, in ``make signoff`` at commit d59c32b. The bank's
+ECO took 7 flip-flops out of chain 0, and the top's ECO put one into
+chain 23. The placed databases, which the ECOs do not change, still
+hold 1,276 flip-flops in bank chain 0 and 56 in chain 23, as the
+floorplan checks of the same run counted them.
 
 =========== ============ ====== ======== ========== =======
 Level       Ports        Chains Clock    Flip-flops Inverts
 =========== ============ ====== ======== ========== =======
-Bank        0 to 2       3      clk      1,276      no
+Bank        0            1      clk      1,269      yes
+Bank        1 to 2       2      clk      1,276      no
 Bank        3            1      clk      1,275      yes
 Top, banks  4b to 4b+3   16     clk      as bank    as bank
 Top         16 to 21     6      clk      1,004      no
 Top         22           1      clk      999        yes
-Top         23           1      ring_clk 56         no
+Top         23           1      ring_clk 57         yes
 =========== ============ ====== ======== ========== =======
 
 1.2 Shift time
@@ -81,8 +84,8 @@ by that length and has no unknown value.
 
 The make targets below run the simulation. ``SCAN_STAGE`` names the
 layout stage whose databases are read (default ``4_place``, any stage
-from ``3_global_place``, or ``final``). Each run took 6 s at most in
-``make signoff`` at commit 06d339f.
+from ``3_global_place``, or ``final``). Each run took 2 s at most in
+``make signoff`` at commit d59c32b.
 
 =================== ==========================================================
 Target              Runs
@@ -96,32 +99,38 @@ scan-selftest       Both self-tests of section 2.4
 2.3 Results
 -----------
 
-``make scan``, which ``make signoff`` runs on the placed databases
-(``build/bank/layout/4_place.odb`` with ``build/top/layout/4_place.odb``),
-passed at commit 06d339f, 4 of 4 chains on the bank alone and 24 of 24
-on the top. The same simulation on the final databases of that run,
-which hold the clock trees, the repair buffers and the routes
-(``make scan SCAN_STAGE=final``), passed 4 of 4 and 24 of 24 with the
-same lengths, so the routed top is simulated as well. The table below
-gives the top's run, which lists every chain of both levels.
+``make scan-final``, which ``make signoff`` runs on the databases of
+both levels after the functional ECOs (``build/bank/eco/lsw_bank.odb``
+with ``build/top/eco/lsw_top.odb``), passed at commit d59c32b, 4 of 4
+chains on the bank alone and 24 of 24 on the top. These databases hold
+the clock trees, the repair buffers and the routes, so the routed top
+is simulated. The table below gives the top's run, which lists every
+chain of both levels.
 
 ================ ================ ====== ======== ======= ======= ======
 Ports            Path             Length Measured Inverts Unknown Result
 ================ ================ ====== ======== ======= ======= ======
-0-2, 4-6, 8-10,  Bank chains 0-2  1,276  1,276    no      0       pass
-12-14            through clamps
+0, 4, 8, 12      Bank chain 0     1,269  1,269    yes     0       pass
+                 through clamps
+1-2, 5-6, 9-10,  Bank chains 1-2  1,276  1,276    no      0       pass
+13-14            through clamps
 3, 7, 11, 15     Bank chain 3     1,275  1,275    yes     0       pass
                  through clamps
 16 to 21         Top, clk         1,004  1,004    no      0       pass
 22               Top, clk         999    999      yes     0       pass
-23               Top, ring_clk    56     56       no      0       pass
+23               Top, ring_clk    57     57       yes     0       pass
 ================ ================ ====== ======== ======= ======= ======
+
+In release 1.0, ``make scan`` on the placed databases
+(``build/bank/layout/4_place.odb`` with ``build/top/layout/4_place.odb``)
+and on the final databases passed 4 of 4 and 24 of 24 at commit
+06d339f, with 1,276 flip-flops in bank chain 0 and 56 in chain 23.
 
 2.4 Self-tests
 --------------
 
-The check was run on two bad inputs, and it must fail on each in
-exactly the chains named below.
+The check was run on two bad inputs made from the placed databases,
+and it must fail on each in exactly the chains named below.
 
 ============================== ========================================== ========
 Input                          Result                                     Verdict
@@ -194,15 +203,17 @@ session that did not run.
 -----------
 
 The results below come from three sets of databases. The final set is
-both levels' routed netlists with sign-off's extraction (``make
-flat-timing FLAT_STAGE=final``), as ``make signoff`` ran it at commit
-06d339f. The placed set is both levels' ``4_place``, with
-parasitics estimated from placement and ideal clocks. The global set
-is the top's ``6_global_route``, with parasitics estimated from its
-global routes and propagated clocks, and
-the bank's final netlist with the flow's extraction, which is the bank
-whose views the top was placed with. Sign-off's extraction of the bank
-was older than that netlist and was not used. Slack is given in ps.
+both levels' routed netlists after the functional ECOs, with sign-off's
+extraction (``make flat-timing FLAT_STAGE=final``), as ``make signoff``
+ran it at commit d59c32b. The placed and global sets were timed on
+earlier layouts of release 1.0, before the fixes of section 3.3. The
+placed set is both levels' ``4_place``, with parasitics estimated from
+placement and ideal clocks. The global set is the top's
+``6_global_route``, with parasitics estimated from its global routes
+and propagated clocks, and the bank's final netlist with the flow's
+extraction, which is the bank whose views the top was placed with.
+Sign-off's extraction of the bank was older than that netlist and was
+not used. Slack is given in ps.
 Core leaves out the paths that start or end at a scan port. Into covers
 the paths from top registers to the banks, which end at bank registers
 in the flat view and at the bank pins in the top alone. Inside covers
@@ -226,12 +237,12 @@ Global  win_off slow   -234.5    -244.2    -884    -933    5.2   13.9  13.1  83.
 Global  win_off fast   133.3     131.7     0       0       133.3 489.1 489.2 387.7
 Global  shift   slow   -3,473.0  -3,473.0  -53,860 -53,860 640.3 (1)   (1)   (1)
 Global  shift   fast   -3,243.9  -3,243.9  -51,382 -51,382 823.6 (1)   (1)   (1)
-Final   func    slow   39.5      23.2      0       0       39.5  40.8  40.0  103.3
-Final   func    fast   153.0     143.1     0       0       153.0 455.7 455.0 379.5
-Final   win_off slow   39.5      23.2      0       0       39.5  40.8  40.0  103.3
-Final   win_off fast   153.1     143.2     0       0       153.1 455.7 455.0 379.5
-Final   shift   slow   650.6     650.6     0       0       650.6 (1)   (1)   (1)
-Final   shift   fast   836.2     836.2     0       0       836.2 (1)   (1)   (1)
+Final   func    slow   39.9      23.2      0       0       39.9  39.9  39.1  104.0
+Final   func    fast   153.9     143.1     0       0       153.9 455.7 455.0 394.0
+Final   win_off slow   39.9      23.2      0       0       39.9  39.9  39.1  104.0
+Final   win_off fast   154.0     143.2     0       0       154.0 455.7 455.0 394.0
+Final   shift   slow   651.3     651.3     0       0       651.3 (1)   (1)   (1)
+Final   shift   fast   836.4     836.4     0       0       836.4 (1)   (1)   (1)
 ======= ======= ====== ========= ========= ======= ======= ===== ===== ===== ======
 
 (1) The func figure plus the 9 ns that the shift period adds.
@@ -270,10 +281,10 @@ set in ps.
 Corner  Side   Registers First  Last   Spread
 ======= ====== ========= ====== ====== ======
 slow    top    7,029     352.9  415.0  62.1
-slow    banks  20,424    329.5  375.3  45.8
+slow    banks  20,396    329.5  375.3  45.8
 slow    both             329.5  415.0  85.5
 fast    top    7,029     207.5  238.7  31.2
-fast    banks  20,424    194.3  221.7  27.4
+fast    banks  20,396    194.3  221.7  27.4
 fast    both             194.3  238.7  44.4
 ======= ====== ========= ====== ====== ======
 
@@ -327,10 +338,10 @@ than those of the top alone, and are judged in the top view.
 
 The placed figures use estimated wires and ideal clocks, and the global
 set uses the top's global routes, so neither is a sign-off figure. The
-final set uses sign-off's extraction of both levels. In the
-flat view about 200 drivers more than in the top alone have no
-parasitics, the scan input buffer nets among them, whose escaped names
-the extraction and the netlist spell differently. A parasitics file
+final set uses sign-off's extraction of both levels. In its flat view
+273 drivers have no parasitics, 252 more than in the top alone, the
+scan input buffer nets among them, whose escaped names the extraction
+and the netlist spell differently. A parasitics file
 that does not belong to the netlist read leaves drivers partly
 annotated, and that fails the run.
 
