@@ -83,3 +83,4 @@ handoff_3385cf9,3385cf9,both,handoff,19.2,,,,,,make handoff on the release 1.1 d
 ci_3385cf9,3385cf9,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 11 steps passed in 604 s
 release_171c2bd_bank,171c2bd,bank,signoff,103.9,0,19.4,0,0,3821,make signoff SIGNOFF_ARGS=--release from a clean clone: lsw_bank_eco SIGNOFF PASS with the record compared (function_eco_1_1)
 release_171c2bd_top,171c2bd,top,signoff,23.1,0,10.2,,0,7267,make signoff SIGNOFF_ARGS=--release from a clean clone: lsw_top_eco SIGNOFF PASS; every project script passed; 76 min (function_eco_1_1)
+ci_da2fac6,da2fac6,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 11 steps passed in 503 s
