@@ -9,6 +9,7 @@ module bank_extract
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     test_enable,
 
   // Line return, tag registered at the port
   input  logic                     line_valid,
@@ -112,14 +113,15 @@ module bank_extract
   end
 
   lsw_regfile_128x64 u_node (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_addr),
-    .rd_data (node_data),
-    .wr_en   (node_write),
-    .wr_addr (node_write_addr),
-    .wr_data ({{(64-LINK_LSB-NODE_W){1'b0}}, node_write_data}),
-    .wr_mask ({64{1'b1}})
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rd_en       (read_enable),
+    .rd_addr     (read_addr),
+    .rd_data     (node_data),
+    .wr_en       (node_write),
+    .wr_addr     (node_write_addr),
+    .wr_data     ({{(64-LINK_LSB-NODE_W){1'b0}}, node_write_data}),
+    .wr_mask     ({64{1'b1}})
   );
 
   logic unused_spare;

@@ -9,6 +9,7 @@ module bank_insert
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      test_enable,
 
   // Insert port register
   input  logic                      entry_valid,
@@ -188,25 +189,27 @@ module bank_insert
   logic [WORD_W-1:0] write_word1;
 
   lsw_regfile_64x64 u_set_way0 (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_set),
-    .rd_data (read_data0),
-    .wr_en   (write0),
-    .wr_addr (i1_set_q),
-    .wr_data ({{(64-WORD_W){1'b0}}, write_word0}),
-    .wr_mask ({64{1'b1}})
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rd_en       (read_enable),
+    .rd_addr     (read_set),
+    .rd_data     (read_data0),
+    .wr_en       (write0),
+    .wr_addr     (i1_set_q),
+    .wr_data     ({{(64-WORD_W){1'b0}}, write_word0}),
+    .wr_mask     ({64{1'b1}})
   );
 
   lsw_regfile_64x64 u_set_way1 (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_set),
-    .rd_data (read_data1),
-    .wr_en   (write1),
-    .wr_addr (i1_set_q),
-    .wr_data ({{(64-WORD_W){1'b0}}, write_word1}),
-    .wr_mask ({64{1'b1}})
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rd_en       (read_enable),
+    .rd_addr     (read_set),
+    .rd_data     (read_data1),
+    .wr_en       (write1),
+    .wr_addr     (i1_set_q),
+    .wr_data     ({{(64-WORD_W){1'b0}}, write_word1}),
+    .wr_mask     ({64{1'b1}})
   );
 
   logic unused_spare;

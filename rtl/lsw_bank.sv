@@ -92,10 +92,10 @@ module lsw_bank
   // Scan
   // --------------------------------------------------------------------------
 
-  // The chains are stitched after placement, so the ports stay unconnected
-  // here.
+  // The chains are stitched after placement, so scan_in and scan_out stay
+  // unconnected here. scan_en holds the register files' clock gates open.
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
   assign scan_out    = '0;
 
   // --------------------------------------------------------------------------
@@ -131,6 +131,7 @@ module lsw_bank
   ) u_insert (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .entry_valid     (ins_valid_q),
     .entry_line      (ins_line_q),
     .entry_tag       (ins_tag_q),
@@ -200,6 +201,7 @@ module lsw_bank
   ) u_extract (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .line_valid      (line_valid_q),
     .line_slot       (line_slot_q),
     .line_data       (line_data),

@@ -212,36 +212,39 @@ module lsw_top
   logic [PAYLOAD_W-1:0] read_payload;
 
   lsw_regfile_128x64 u_quad_lo (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_tag),
-    .rd_data (read_lo),
-    .wr_en   (store_write_lo),
-    .wr_addr (store_tag),
-    .wr_data (store_data_lo),
-    .wr_mask (store_mask_lo)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable),
+    .rd_addr     (read_tag),
+    .rd_data     (read_lo),
+    .wr_en       (store_write_lo),
+    .wr_addr     (store_tag),
+    .wr_data     (store_data_lo),
+    .wr_mask     (store_mask_lo)
   );
 
   lsw_regfile_128x64 u_quad_hi (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_tag),
-    .rd_data (read_hi),
-    .wr_en   (store_write_hi),
-    .wr_addr (store_tag),
-    .wr_data (store_data_hi),
-    .wr_mask (store_mask_hi)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable),
+    .rd_addr     (read_tag),
+    .rd_data     (read_hi),
+    .wr_en       (store_write_hi),
+    .wr_addr     (store_tag),
+    .wr_data     (store_data_hi),
+    .wr_mask     (store_mask_hi)
   );
 
   lsw_regfile_128x64 u_payload (
-    .clk     (clk),
-    .rd_en   (read_enable),
-    .rd_addr (read_tag),
-    .rd_data (read_payload),
-    .wr_en   (payload_write),
-    .wr_addr (payload_tag),
-    .wr_data (payload_data),
-    .wr_mask ({PAYLOAD_W{1'b1}})
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable),
+    .rd_addr     (read_tag),
+    .rd_data     (read_payload),
+    .wr_en       (payload_write),
+    .wr_addr     (payload_tag),
+    .wr_data     (payload_data),
+    .wr_mask     ({PAYLOAD_W{1'b1}})
   );
 
   // ==========================================================================
