@@ -15,6 +15,7 @@ THREADS ?= 4
 # ============================================================================
 
 BANK_RTL := rtl/lsw_pkg.sv \
+            rtl/lsw_clock_gate.sv \
             rtl/lsw_regfile_64x64.sv \
             rtl/lsw_regfile_128x64.sv \
             $(sort $(wildcard rtl/bank_*.sv)) \
@@ -155,32 +156,29 @@ signoff:
 # which renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-# Release 1.1 is signed off on the functional ECO of the routed levels of
-# release 1.0, whose own configurations stay in signoff/.
-signoff-bank: layout-bank eco-bank eco-designs
+signoff-bank: $(RELEASE_LAYOUT_bank) $(RELEASE_INPUTS)
 	signoff run signoff/$(RELEASE_SIGNOFF_bank).toml $(SIGNOFF_ARGS)
 
-signoff-top: layout-top eco-top eco-designs
+signoff-top: $(RELEASE_LAYOUT_top) $(RELEASE_INPUTS)
 	signoff run signoff/$(RELEASE_SIGNOFF_top).toml $(SIGNOFF_ARGS)
 
 # Scan shift through the chains of the release's routed netlists
-scan-final: eco
+scan-final: $(RELEASE_LAYOUT_bank) $(RELEASE_LAYOUT_top)
 	$(MAKE) --no-print-directory scan SCAN_STAGE=final
 
 # Flat timing of the routed levels, with sign-off's extraction where it is
 # newer than the netlists
-flat-timing-final: layout-bank layout-top eco eco-designs
+flat-timing-final: $(RELEASE_LAYOUT_bank) $(RELEASE_LAYOUT_top) $(RELEASE_INPUTS)
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# The views are written from the databases of the release as they stand
-# (release 1.1: the functional ECO of each level), and layout never runs
-# from here. The final files are checked in the recipe rather
-# than named as prerequisites, whose rules would start layout again. A
-# missing database, or views that come from different layouts, stop the
+# The views are written from the release's databases as they stand, and
+# layout never runs from here. The final files are checked in the recipe
+# rather than named as prerequisites, whose rules would start layout again.
+# A missing database, or views that come from different layouts, stop the
 # target.
 HANDOFF          := build/handoff
 HANDOFF_LOGS     := $(HANDOFF)/logs
@@ -189,8 +187,8 @@ HANDOFF_CORNERS  := slow typical fast
 BANK_MODES       := func shift
 TOP_MODES        := func win_off shift
 
-HANDOFF_INPUTS := $(BANK_RELEASE)/lsw_bank.odb $(BANK_RELEASE)/lsw_bank.gds $(BANK_ECO_VIEW_FILES) \
-                  $(TOP_ECO)/lsw_top.odb $(TOP_RELEASE_GDS) $(TOP_ECO_VIEW_FILES) \
+HANDOFF_INPUTS := $(BANK_RELEASE)/lsw_bank.odb $(BANK_RELEASE)/lsw_bank.gds $(BANK_RELEASE_VIEW_FILES) \
+                  $(TOP_RELEASE)/lsw_top.odb $(TOP_RELEASE_GDS) $(TOP_RELEASE_VIEW_FILES) \
                   $(RELEASE_BANK_SDC) $(RELEASE_TOP_SDC)
 
 # $(call handoff_written_from,SOURCE,FILES): the stamp of each file holds
@@ -203,6 +201,20 @@ define handoff_written_from
 	done
 
 endef
+
+# The top must have been built against the bank views that are handed
+# over: placed against them in the flow, or its views written from them by
+# the ECO stage, whose bank keeps the abstract that the top was placed
+# against.
+ifeq ($(FUNCTION_ECO),)
+handoff_bank_views = $(foreach view,$(BANK_RELEASE_VIEW_FILES),$(call handoff_written_from,$(view),$(TOP_LAYOUT)/1_floorplan.odb))
+else
+define handoff_bank_views
+$(foreach view,$(filter %.lib,$(BANK_RELEASE_VIEW_FILES)),$(call handoff_written_from,$(view),$(TOP_RELEASE_VIEWS)/$(patsubst lsw_bank_%,lsw_top_%,$(notdir $(view)))))
+	@cmp -s $(BANK_RELEASE_VIEWS)/lsw_bank.lef $(BANK_VIEWS)/lsw_bank.lef \
+	  || { echo "handoff: the bank's abstract changed, and the top was placed against the old one"; exit 1; }
+endef
+endif
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,RESULTS,MORE VARIABLES): one timed
 # session of the router
@@ -221,24 +233,22 @@ handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "handoff: $$file is missing; make layout-bank layout-top builds it"; exit 1; }; \
 	done
-	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.odb,$(BANK_RELEASE)/lsw_bank.gds $(filter %.lib,$(BANK_ECO_VIEW_FILES)))
-	$(call handoff_written_from,$(TOP_ECO)/lsw_top.odb,$(TOP_RELEASE_GDS) $(filter %.lib,$(TOP_ECO_VIEW_FILES)))
-	$(foreach view,$(filter %.lib,$(BANK_ECO_VIEW_FILES)),$(call handoff_written_from,$(view),$(TOP_RELEASE_VIEWS)/$(patsubst lsw_bank_%,lsw_top_%,$(notdir $(view)))))
+	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.odb,$(BANK_RELEASE)/lsw_bank.gds $(filter %.lib,$(BANK_RELEASE_VIEW_FILES)))
+	$(call handoff_written_from,$(TOP_RELEASE)/lsw_top.odb,$(TOP_RELEASE_GDS) $(filter %.lib,$(TOP_RELEASE_VIEW_FILES)))
+	$(handoff_bank_views)
 	$(call handoff_written_from,$(BANK_RELEASE)/lsw_bank.gds,$(TOP_RELEASE_GDS))
-	@cmp -s $(BANK_RELEASE_VIEWS)/lsw_bank.lef $(BANK_VIEWS)/lsw_bank.lef \
-	  || { echo "handoff: the bank's abstract changed, and the top was placed against the old one"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_READBACK)
 	@date +%s > $(HANDOFF_LOGS)/start
 
-	@cp $(BANK_RELEASE)/lsw_bank.gds $(TOP_RELEASE_GDS) $(BANK_ECO_VIEW_FILES) $(TOP_ECO_VIEW_FILES) \
+	@cp $(BANK_RELEASE)/lsw_bank.gds $(TOP_RELEASE_GDS) $(BANK_RELEASE_VIEW_FILES) $(TOP_RELEASE_VIEW_FILES) \
 	  upf/lsw_top.upf $(HANDOFF)/
 	@mkdir -p $(HANDOFF)/sim && cp sim/powerdown_tb.sv sim/netlist_state.py tests/cases/powerdown_storage.txt \
 	  rtl/lsw_pkg.sv $(SIM_MACRO_MODELS) $(HANDOFF)/sim/
 	$(call handoff_session,bank,views,$(HANDOFF_LOGS)/views_lsw_bank.log,$(HANDOFF),FINAL_DIR=$(BANK_RELEASE))
-	$(call handoff_session,top,views,$(HANDOFF_LOGS)/views_lsw_top.log,$(HANDOFF),FINAL_DIR=$(TOP_ECO))
+	$(call handoff_session,top,views,$(HANDOFF_LOGS)/views_lsw_top.log,$(HANDOFF),FINAL_DIR=$(TOP_RELEASE))
 	$(foreach mode,$(BANK_MODES),$(call handoff_session,bank,sdc,$(HANDOFF_LOGS)/sdc_lsw_bank_$(mode).log,$(HANDOFF),FINAL_DIR=$(BANK_RELEASE) SDC_FILE=$(RELEASE_BANK_SDC) SIGNOFF_MODE=$(mode)))
-	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,sdc,$(HANDOFF_LOGS)/sdc_lsw_top_$(mode).log,$(HANDOFF),FINAL_DIR=$(TOP_ECO) SDC_FILE=$(RELEASE_TOP_SDC) SIGNOFF_MODE=$(mode)))
+	$(foreach mode,$(TOP_MODES),$(call handoff_session,top,sdc,$(HANDOFF_LOGS)/sdc_lsw_top_$(mode).log,$(HANDOFF),FINAL_DIR=$(TOP_RELEASE) SDC_FILE=$(RELEASE_TOP_SDC) SIGNOFF_MODE=$(mode)))
 
 	$(foreach level,bank top,$(call handoff_session,$(level),readback_lef,$(HANDOFF_READBACK)/lef_lsw_$(level).log,$(HANDOFF_READBACK)))
 	$(foreach level,bank top,$(call handoff_session,$(level),readback_supply,$(HANDOFF_READBACK)/supply_lsw_$(level).log,$(HANDOFF_READBACK)))

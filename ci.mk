@@ -21,11 +21,14 @@ CI_SIDE_STEP   := ci-function-top
 # ============================================================================
 
 # Every step runs, even after one has failed, and the table at the end
-# gives each step's result and time.
+# gives each step's result and time. The release's sign-off inputs, which
+# only an ECO release has, are made first, so that the two function checks
+# do not write them at the same time.
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-designs > $(CI_DIR)/eco.log 2>&1 || { cat $(CI_DIR)/eco.log; exit 1; }
+	@[ -z "$(RELEASE_INPUTS)" ] || $(MAKE) --no-print-directory $(RELEASE_INPUTS) > $(CI_DIR)/release_inputs.log 2>&1 \
+	  || { cat $(CI_DIR)/release_inputs.log; exit 1; }
 	@: > $(CI_DIR)/steps.tsv
 	@start=$$(date +%s); \
 	( side_start=$$(date +%s); \
@@ -137,13 +140,10 @@ CI_BANK_CHECKS := lock,design,bench
 CI_TOP_CHECKS  := lock,design,bench,coverage,mutants
 
 .PHONY: ci-function-bank ci-function-top ci-early-bank ci-early-top
-# The function checks run on the RTL of the release, with its ECO patches.
-# The flow and early sign-off run on the RTL of release 1.0, from which the
-# release's layout starts.
-ci-function-bank: eco-designs
+ci-function-bank: $(RELEASE_INPUTS)
 	$(call signoff_run,signoff/$(RELEASE_SIGNOFF_bank).toml,build/signoff/ci_lsw_bank_function,--only $(CI_BANK_CHECKS))
 
-ci-function-top: eco-designs
+ci-function-top: $(RELEASE_INPUTS)
 	$(call signoff_run,signoff/$(RELEASE_SIGNOFF_top).toml,build/signoff/ci_lsw_top_function,--only $(CI_TOP_CHECKS))
 
 ci-early-bank: $(CI_BANK_PLACED).odb

@@ -2,6 +2,7 @@
   "top": "lsw_bank",
   "files": [
     "rtl/lsw_pkg.sv",
+    "rtl/lsw_clock_gate.sv",
     "rtl/lsw_regfile_64x64.sv",
     "rtl/lsw_regfile_128x64.sv",
     "rtl/bank_free_list.sv",
@@ -27,7 +28,6 @@
     "top": "lsw_tb",
     "files": [
       "rtl/lsw_sync.sv",
-      "rtl/lsw_clock_gate.sv",
       "rtl/lsw_first_one.sv",
       "rtl/lsw_round_robin.sv",
       "rtl/lsw_clamp.sv",

@@ -11,7 +11,7 @@ TOP_FINAL   := build/top/final
 BANK_VIEWS  := $(BANK_LAYOUT)/views
 TOP_VIEWS   := $(TOP_LAYOUT)/views
 
-# The functional ECOs of the release (eco/eco.mk)
+# Databases of the functional ECO stage (eco/eco.mk)
 BANK_ECO    := build/bank/eco
 TOP_ECO     := build/top/eco
 
@@ -147,7 +147,7 @@ $(TOP_VIEWS)/lsw_top_%.lib: $(TOP_VIEWS)/%.stamp
 # The sign-off configuration's feed points for the drop analysis, from the
 # bump pins of the final top
 top-power-sources: $(TOP_FINAL)/lsw_top.odb flow/top/bump_sources.py
-	python3 flow/top/bump_sources.py $(TOP_FINAL)/lsw_top.def signoff/lsw_top.common.toml
+	python3 flow/top/bump_sources.py $(TOP_FINAL)/lsw_top.def signoff/lsw_top.toml
 
 TOP_CONGESTION_MAP := $(TOP_LAYOUT)/reports/6_global_route.congestion.png
 top-congestion-map: $(TOP_CONGESTION_MAP)
@@ -212,11 +212,14 @@ doc/images/lsw_bank_placed.png: $(BANK_LAYOUT)/4_place.odb flow/common/image.tcl
 doc/images/lsw_top_placed.png: $(TOP_LAYOUT)/4_place.odb flow/common/image.tcl
 	$(call layout_image,$(TOP_LAYOUT)/4_place.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),0)
 
-# The routed pictures show the release, with its ECOs
-doc/images/lsw_bank_routed.png: $(BANK_ECO)/lsw_bank.odb flow/common/image.tcl
-	$(call layout_image,$(BANK_ECO)/lsw_bank.def,,1)
+# The routed pictures show the release's databases, which eco/eco.mk names
+# after this file is read, so their prerequisites are expanded a second
+# time.
+.SECONDEXPANSION:
+doc/images/lsw_bank_routed.png: $$(BANK_RELEASE)/lsw_bank.odb flow/common/image.tcl
+	$(call layout_image,$(BANK_RELEASE)/lsw_bank.def,,1)
 
-doc/images/lsw_top_routed.png: $(TOP_ECO)/lsw_top.odb flow/common/image.tcl
-	$(call layout_image,$(TOP_ECO)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),1)
+doc/images/lsw_top_routed.png: $$(TOP_RELEASE)/lsw_top.odb flow/common/image.tcl
+	$(call layout_image,$(TOP_RELEASE)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),1)
 
 FLOW_TARGETS += layout-bank layout-top

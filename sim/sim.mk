@@ -22,8 +22,8 @@ ifeq ($(SIM_STAGE),final)
 SIM_TOP_NETLIST  := $(RELEASE_FINAL_top)/lsw_top.v
 SIM_BANK_NETLIST := $(BANK_RELEASE)/lsw_bank.v
 else ifeq ($(SIM_STAGE),synth)
-SIM_TOP_NETLIST  := $(TOP_ECO_NETLIST)
-SIM_BANK_NETLIST := $(BANK_ECO_NETLIST)
+SIM_TOP_NETLIST  := $(RELEASE_TOP_NETLIST)
+SIM_BANK_NETLIST := $(RELEASE_BANK_NETLIST)
 else
 $(error sim.mk: SIM_STAGE must be final or synth, not '$(SIM_STAGE)')
 endif
@@ -113,9 +113,9 @@ resetx: $(SIM_RUN_DIR)/gen/top_flops.svh sim/resetx_tb.sv $(SIM_INPUTS)
 SIM_FAULTS := clamp_removed drain_loss_ignored no_reset
 
 define sim_fault
-$(SIM_DIR)/$(1)/rtl/stamp: $(ECO_TOP_RTL) tests/cases/sim_$(1).patch
+$(SIM_DIR)/$(1)/rtl/stamp: $(RELEASE_TOP_RTL) tests/cases/sim_$(1).patch
 	rm -rf $(SIM_DIR)/$(1)/rtl && mkdir -p $(SIM_DIR)/$(1)/rtl
-	cp $(ECO_TOP_RTL) $(SIM_DIR)/$(1)/rtl/
+	cp $(RELEASE_TOP_RTL) $(SIM_DIR)/$(1)/rtl/
 	patch -s -d $(SIM_DIR)/$(1)/rtl -p1 < tests/cases/sim_$(1).patch
 	touch $$@
 
@@ -188,10 +188,11 @@ read-check: $(RELEASE_BENCH_LIST) tests/lsw_read_check.sv
 # ============================================================================
 
 # Each tests/cases/bench_NAME.patch breaks one rule in a scratch copy of
-# the release's RTL (rtl/ with the patches of eco/rtl). Its header names
-# the bench runs ('# run: +test=...', one line a run) and the message that
-# the bench must print ('# expect: REGEX'). A self-test passes only when
-# every run fails and one of them prints it.
+# the released RTL, which is rtl/ with the patches of the functional ECO
+# stage, if it has any. Its header names the bench runs
+# ('# run: +test=...', one line a run) and the message that the bench must
+# print ('# expect: REGEX'). A self-test passes only when every run fails
+# and one of them prints it.
 BENCH_FAULTS := $(patsubst tests/cases/bench_%.patch,%,$(sort $(wildcard tests/cases/bench_*.patch)))
 BENCH_FAULT_DIR := $(SIM_DIR)/bench_faults
 

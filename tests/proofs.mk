@@ -2,15 +2,14 @@
 # proofs.mk : equivalence proofs of mutants that no test can catch
 # ============================================================================
 
-# Each tests/cases/mutant_NAME.patch changes a scratch copy of the release's
-# RTL (rtl/ with the patches of eco/rtl), or of rtl/ itself where its
-# header says '# base: rtl' for a line that the release no longer has. The
-# header also names the top, the files below the RTL folder, the register
-# files kept as boxes, the register pairing, an optional patch of the
-# golden copy and the expected result ('# expect: equivalent' or
-# 'different'). A free proof runs
-# in both directions, so that neither copy has a behaviour that the other
-# lacks. A proof that gives no answer fails either way.
+# Each tests/cases/mutant_NAME.patch changes a scratch copy of the released
+# RTL, or of rtl/ itself where its header says '# base: rtl'. The two are
+# the same unless the functional ECO stage has patches. The header also
+# names the top, the files below the RTL folder, the register files kept as
+# boxes, the register pairing, an optional patch of the golden copy and the
+# expected result ('# expect: equivalent' or 'different'). A free proof
+# runs in both directions, so that neither copy has a behaviour that the
+# other lacks. A proof that gives no answer fails either way.
 MUTANT_CASES     := $(patsubst tests/cases/mutant_%.patch,%,$(sort $(wildcard tests/cases/mutant_*.patch)))
 MUTANT_PROOF_DIR := build/proofs
 
@@ -18,7 +17,7 @@ MUTANT_PROOF_DIR := build/proofs
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_CASES))
 
 $(addprefix mutant-proof-,$(MUTANT_CASES)): mutant-proof-%: tests/cases/mutant_%.patch $(MUTANT_PROOF_INPUTS) \
-                                                 build/eco/rtl.applied
+                                                 $(RELEASE_RTL_READY)
 	@dir=$(MUTANT_PROOF_DIR)/$*; rm -rf $$dir; mkdir -p $$dir; \
 	field() { sed -n "s/^# $$1: //p" $< | head -n 1; }; \
 	top=$$(field top); files=$$(field files); golden=$$(field golden); \
@@ -26,7 +25,7 @@ $(addprefix mutant-proof-,$(MUTANT_CASES)): mutant-proof-%: tests/cases/mutant_%
 	case "$$expect" in equivalent|different) ;; \
 	  *) echo "PROOF FAIL $*: no '# expect: equivalent' or 'different' line"; exit 1 ;; esac; \
 	[ -n "$$top" ] && [ -n "$$files" ] || { echo "PROOF FAIL $*: no '# top:' or '# files:' line"; exit 1; }; \
-	base=$$(field base); source=$(ECO_RTL_DIR); [ "$$base" = rtl ] && source=rtl; \
+	base=$$(field base); source=$(RELEASE_RTL_DIR); [ "$$base" = rtl ] && source=rtl; \
 	cp -r $$source $$dir/golden; cp -r $$source $$dir/changed; \
 	if [ -n "$$golden" ]; then \
 	  patch -s -d $$dir/golden -p1 < tests/cases/$$golden || { echo "PROOF FAIL $*: $$golden does not apply"; exit 1; }; \
