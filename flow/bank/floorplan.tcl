@@ -57,6 +57,11 @@ puts [format "  %-28s %9.1f um2" "core area" $core_area]
 puts [format "  %-28s %9.1f x %.1f um" "core, aspect $outline_aspect" $core_width $core_height]
 puts [format "  %-28s %9.3f x %.3f um" "die, margin $core_margin, snapped" $die_width $die_height]
 
+lassign $frozen_die die_width die_height
+set frozen_core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "  %-28s %9.3f x %.3f um, utilisation %.3f" "die, frozen" $die_width $die_height \
+  [expr {($cell_area + $macro_area) / $frozen_core}]]
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

@@ -20,6 +20,9 @@ set outline_aspect     0.47
 set outline_x_grid     0.432
 set outline_y_grid     0.54
 set core_margin        1.08
+# The outline of release 1.1, which chip integration plans against. The
+# derivation from the scan netlist is still printed beside it.
+set frozen_die         {136.944 65.34}
 
 set macro_halo_x       1.08
 set macro_halo_y       0.54
