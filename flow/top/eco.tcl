@@ -38,9 +38,11 @@ if {[catch {extract_for_timing $results_dir/7_detail_route.spef} message]} {
   report_stage_timing 8_eco_before extracted
 
   # New and resized cells are routed again from fresh guides; every other
-  # wire stays.
+  # wire stays. Slew and load were repaired at global route. A second
+  # repair_design here buffered about 230 long nets into the bank pins
+  # again, and their new routes, taken round the spine's full edges,
+  # cost the line broadcast 90 ps.
   global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
