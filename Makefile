@@ -138,7 +138,8 @@ include ci.mk
 # Every level from its RTL to GDS, then the sign-off command, the bank
 # first, and the project's own scripts. Each command runs even when an
 # earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan-final read-check bench-selftest mutant-proofs \
+SIGNOFF_STEPS := signoff-bank signoff-top powerdown resetx scan-final read-check shift-clock-check \
+                 shift-clock-selftest bench-selftest mutant-proofs \
                  flat-timing-final check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top \
                  check-ir
 

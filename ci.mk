@@ -13,7 +13,8 @@ CI_BANK_NETLIST := $(CI_DIR)/placed/lsw_bank.v
 # they run beside the other steps, which run one after another with the
 # fast ones first.
 CI_STEPS       := ci-flow-bank ci-gate ci-gate-selftest ci-equiv-placed ci-floorplan \
-                  ci-checks-selftest ci-bench-selftest ci-early-bank ci-early-top ci-function-bank
+                  ci-checks-selftest ci-bench-selftest ci-shift-clock ci-early-bank ci-early-top \
+                  ci-function-bank
 CI_SIDE_STEP   := ci-function-top
 
 # ============================================================================
@@ -114,6 +115,12 @@ ci-checks-selftest:
 .PHONY: ci-bench-selftest
 ci-bench-selftest:
 	@$(MAKE) --no-print-directory bench-selftest
+
+# Register file clocks in scan shift, and the check's own failure on a
+# stuck test enable
+.PHONY: ci-shift-clock
+ci-shift-clock:
+	@$(MAKE) --no-print-directory shift-clock-check shift-clock-selftest
 
 # ============================================================================
 # Sign-off

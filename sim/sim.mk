@@ -184,6 +184,42 @@ read-check: $(RELEASE_BENCH_LIST) tests/lsw_read_check.sv
 	[ -z "$$failed" ]
 
 # ============================================================================
+# Register file clocks in scan shift
+# ============================================================================
+
+# The bench never shifts, so a port clock gate whose test enable is lost
+# passes every bench run. This check holds a bank and the top in reset in
+# shift and counts both port clocks of every register file on the release's
+# RTL. The self-test loses the read gate's test enable in the 128x64 wrapper
+# (the bank's node store) and must fail there.
+SHIFT_CLOCK_DIR   := $(SIM_DIR)/shift_clock
+SHIFT_CLOCK_FAULT := tests/cases/shift_clock_stuck.patch
+
+# $(call shift_clock_run,RTL_DIR,LOG): the check on one RTL folder
+define shift_clock_run
+	timeout $(SIM_TIMEOUT) $(SIM) -y $(1) -y $(1)/models +libext+.sv $(1)/lsw_pkg.sv \
+	  tests/lsw_shift_clock_check.sv --top lsw_shift_clock_check > $(2) 2>&1
+endef
+
+.PHONY: shift-clock-check shift-clock-selftest
+
+shift-clock-check: tests/lsw_shift_clock_check.sv $(RELEASE_RTL_READY)
+	@mkdir -p $(SHIFT_CLOCK_DIR); status=0; \
+	$(call shift_clock_run,$(RELEASE_RTL_DIR),$(SHIFT_CLOCK_DIR)/check.log) || status=$$?; \
+	grep -E '^ERROR' $(SHIFT_CLOCK_DIR)/check.log | head -n 20; \
+	grep -q '^SHIFT CLOCK PASS' $(SHIFT_CLOCK_DIR)/check.log && [ $$status -eq 0 ] \
+	  && grep '^SHIFT CLOCK PASS' $(SHIFT_CLOCK_DIR)/check.log \
+	  || { grep '^SHIFT CLOCK FAIL' $(SHIFT_CLOCK_DIR)/check.log || echo "SHIFT CLOCK FAIL: no verdict, exit $$status"; exit 1; }
+
+shift-clock-selftest: tests/lsw_shift_clock_check.sv $(SHIFT_CLOCK_FAULT)
+	@dir=$(SHIFT_CLOCK_DIR)/stuck; rm -rf $$dir; mkdir -p $$dir; \
+	cp -r rtl $$dir/rtl; \
+	for eco in $(ECO_RTL_PATCHES); do patch -s -d $$dir/rtl -p1 < $$eco || exit 1; done; \
+	patch -s -d $$dir/rtl -p1 < $(SHIFT_CLOCK_FAULT) || { echo "SELFTEST FAIL: $(SHIFT_CLOCK_FAULT) does not apply"; exit 1; }
+	-@$(call shift_clock_run,$(SHIFT_CLOCK_DIR)/stuck/rtl,$(SHIFT_CLOCK_DIR)/stuck/check.log)
+	$(call expect_failure,$(SHIFT_CLOCK_DIR)/stuck/check.log,SHIFT CLOCK,^ERROR: .*\.u_bank\.u_extract\.u_node\.u_macro\..*read clock rose 0 times)
+
+# ============================================================================
 # Bench self-tests on broken RTL
 # ============================================================================
 
