@@ -84,7 +84,8 @@ bank-views: $(BANK_VIEW_FILES)
 
 BANK_STAGE = $(call layout_stage,bank,$(1),$(BANK_SYNTH_NETLIST),$(BANK_SDC),LAYOUT_DIR=$(BANK_LAYOUT) $(2))
 
-$(eval $(call stage_rules,bank,$(BANK_LAYOUT)/1_floorplan,floorplan,$(BANK_SYNTH_NETLIST) $(BANK_SDC)))
+$(eval $(call stage_rules,bank,$(BANK_LAYOUT)/1_floorplan,floorplan,$(BANK_SYNTH_NETLIST) $(BANK_SDC) flow/pins/pins.tcl \
+                                     flow/pins/lsw_bank_pins.tcl))
 $(eval $(call stage_rules,bank,$(BANK_LAYOUT)/2_pdn,pdn,$(BANK_LAYOUT)/1_floorplan.odb))
 $(eval $(call stage_rules,bank,$(BANK_LAYOUT)/3_global_place,global_place,$(BANK_LAYOUT)/2_pdn.odb))
 $(eval $(call stage_rules,bank,$(BANK_LAYOUT)/4_place,detail_place,$(BANK_LAYOUT)/3_global_place.odb))
@@ -123,7 +124,8 @@ top-views: $(TOP_VIEW_FILES)
 
 TOP_STAGE = $(call layout_stage,top,$(1),$(TOP_SYNTH_NETLIST),$(TOP_SDC),LAYOUT_DIR=$(TOP_LAYOUT) $(2))
 
-$(eval $(call stage_rules,top,$(TOP_LAYOUT)/1_floorplan,floorplan,$(TOP_SYNTH_NETLIST) $(TOP_SDC) $(BANK_VIEW_FILES)))
+$(eval $(call stage_rules,top,$(TOP_LAYOUT)/1_floorplan,floorplan,$(TOP_SYNTH_NETLIST) $(TOP_SDC) $(BANK_VIEW_FILES) \
+                                    flow/pins/pins.tcl flow/pins/lsw_top_pins.tcl))
 $(eval $(call stage_rules,top,$(TOP_LAYOUT)/2_pdn,pdn,$(TOP_LAYOUT)/1_floorplan.odb))
 $(eval $(call stage_rules,top,$(TOP_LAYOUT)/3_global_place,global_place,$(TOP_LAYOUT)/2_pdn.odb))
 $(eval $(call stage_rules,top,$(TOP_LAYOUT)/4_place,detail_place,$(TOP_LAYOUT)/3_global_place.odb))

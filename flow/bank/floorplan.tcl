@@ -153,21 +153,10 @@ place_row_taps $tap_master $tap_pitch
 # Pins
 # -----------------------------------------------------------------------------
 
-foreach {group patterns from to} $pin_plan {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
-  }
-  set x0 [expr {$from * $die_width}]
-  set x1 [expr {$to * $die_width}]
-  set_io_pin_constraint -pin_names $names -region bottom:$x0-$x1
-  puts [format "pins %-5s %5d on the south edge, x %6.1f to %6.1f um" $group [llength $names] $x0 $x1]
-}
-if {[catch {place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks} message]} {
-  puts "pins: $message, placing again with $pin_layers_spare as well"
-  place_pins -hor_layers M4 -ver_layers [concat $pin_layers $pin_layers_spare] \
-    -min_distance 1 -min_distance_in_tracks
-}
+# The pins stand where release 1.1 placed them from the pin plan, so that
+# chip integration keeps its floorplan.
+source [file join [file dirname [info script]] .. pins pins.tcl]
+place_frozen_pins $pin_file
 
 report_area 1_floorplan
 save_stage 1_floorplan

@@ -37,6 +37,8 @@ set tap_pitch          25.0
 # there.
 set pin_layers         {M5 M3}
 set pin_layers_spare   {}
+# Pins of release 1.1, written from its final DEF
+set pin_file           [file join [file dirname [info script]] .. pins lsw_bank_pins.tcl]
 # The router reaches the cells' M1 pins with vias and runs no wire on M1,
 # as at the top, where a wire along an M1 pin broke V0.M1.AUX.3.
 set routing_layers     M2-M6

@@ -246,27 +246,10 @@ place_row_taps $tap_master $tap_pitch
 # Pins
 # -----------------------------------------------------------------------------
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
-  }
-  return $names
-}
-
-set pin_plan [list \
-  in     {in_* clk rst_n scan_*}         left   $spine_y0 $spine_y1 \
-  l1_req {l1_req_*}                      right  $spine_y0 $spine_y1 \
-  l1_rsp {l1_rsp_*}                      right  $core_margin [expr {$die_height - $core_margin}] \
-  out    {out_*}                         bottom $centre_x0 $centre_x1 \
-  ring   {ring_* win_*}                  top    $centre_x0 $centre_x1]
-
-foreach {group patterns edge from to} $pin_plan {
-  set names [port_names $patterns]
-  set_io_pin_constraint -pin_names $names -region $edge:$from-$to
-  puts [format "pins %-7s %5d on the %-6s edge, %7.2f to %7.2f um" $group [llength $names] $edge $from $to]
-}
-place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -min_distance 1 -min_distance_in_tracks
+# The pins stand where release 1.1 placed them from the pin plan (the
+# floorplan document), so that chip integration keeps its floorplan.
+source [file join [file dirname [info script]] .. pins pins.tcl]
+place_frozen_pins $pin_file
 
 # -----------------------------------------------------------------------------
 # Scan cells

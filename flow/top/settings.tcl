@@ -56,6 +56,8 @@ set tap_pitch          25.0
 
 set hor_pin_layers     {M4 M6}
 set ver_pin_layers     {M3 M5 M7}
+# Pins of release 1.1, written from its final DEF
+set pin_file           [file join [file dirname [info script]] .. pins lsw_top_pins.tcl]
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 
