@@ -48,6 +48,13 @@ if {[catch {extract_for_timing $results_dir/7_detail_route.spef} message]} {
   detailed_placement
   global_route -end_incremental
   route_again 8_eco
+
+  # Threshold swaps on the routed wires
+  # A swap keeps the cell's footprint, so no wire changes. The flow's
+  # extraction reads these paths about 10 ps slower than sign-off's.
+  extract_for_timing $results_dir/8_eco_routed.spef
+  repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap \
+    -skip_cell_moves -match_cell_footprint
 }
 
 report_area 8_eco

@@ -298,12 +298,19 @@ set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 set lane_half [expr {round($top_strap_width / 4.0 * $dbu)}]
 
+# Lanes cross the spine only in the inner half of each column of banks.
+# A lane over the spine's east end took the VDD strap above the quad-store
+# memories, where the drop on VDD peaks.
 foreach line $bump_x {
   set x [window_lane $line]
   foreach inst $banks {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne "MX" && $x - $top_strap_width > [microns [$box xMin]] &&
-        $x + $top_strap_width < [microns [$box xMax]]} {
+    set box    [$inst getBBox]
+    set x0     [microns [$box xMin]]
+    set x1     [microns [$box xMax]]
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set inner  [expr {$x0 < $die_width / 2.0 ? $x > $middle : $x < $middle}]
+    if {[$inst getOrient] ne "MX" && $inner && $x - $top_strap_width > $x0 &&
+        $x + $top_strap_width < $x1} {
       lappend lanes [list M9 $x]
     }
   }

@@ -71,8 +71,12 @@ set ground_net       VSS
 set rail_width       0.018
 # M5 and M6 straps at the bank's pitch. At twice that, which left the
 # spine's M5 to the banks' pin wires, the rails, the vias from M2 to M6 and
-# the M5 straps made two thirds of a 20 mV drop.
-set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+# the M5 straps made two thirds of a 20 mV drop. M5 straps of 0.12 left
+# the east end of the spine at 1.71% on VSS with release 1.2's power, and
+# halving M5's resistance and the vias' below it read 1.56%. The offset
+# keeps the wider straps 0.15 um clear of the east banks' west edges,
+# where a strap's M6 via came within 39 nm of the bank's M6.
+set m5_strap         {width 0.216 spacing 0.072 pitch 5.4  offset 0.1}
 set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 # M7 straps at half the pitch of the first top grid halve the M6 run to
 # each, and take 27% of M7. Against straps of 0.288 they took a tenth off
@@ -114,6 +118,8 @@ set scan_exclude     {*.stage1*}
 
 set place_density    0.55
 set setup_margin     0
+# Aimed at by the threshold swaps on the routed top
+set routed_setup_margin 25
 
 # -----------------------------------------------------------------------------
 # Routing
