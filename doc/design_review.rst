@@ -406,3 +406,89 @@ integration notes.
        that mutant 28 changes no port
      - Pass: 14 tie cells added, 68 cells removed in each bank
 
+
+5 Release 1.2
+=============
+
+Release 1.2 puts a clock gate behind each port of the fifteen register
+files, because their Liberty views charge clock energy at every edge of
+each clock pin, enabled or not. A change to the clocking of the
+register files is an architecture change, so it was reviewed before
+layout by a reviewer who had no part in it and was given only the
+specification and the change. The reviewer worked the cases below cycle
+by cycle and found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result
+   * - Read and write of one set entry at one edge in the insert loop,
+       with a stalled insert and with the issue stage closing the line
+     - No fault. Wherever a read meets a write of the same way and set,
+       the forwarded word replaces the macro's output, so the loop does
+       not depend on what the macro returns for a collision, even with
+       skew between the two gated clocks.
+   * - Read data in a cycle after a read clock that did not pulse
+     - No fault. Every consumer (insert stage 1, the issue stage, the
+       node walk, egress) qualifies the data with a registered copy of
+       the enable that clocked the read.
+   * - Scan shift and capture
+     - No fault. scan_en holds every gate open in shift. In capture the
+       gated clocks reach only macro clock pins, so the chains and their
+       unknown sources are unchanged.
+   * - Rail loss in the power-down simulation, with and without
+       win_off_ok, and the restart
+     - No fault. With the bank clock gated off at the top every inner
+       gated clock stays low. Enables are unknown for at most two edges
+       of a restart, and no state written then is read before it is
+       written again.
+   * - Hold on the gated clocks at FF, and setup of the enables
+     - Open to layout. The gate enables are launched on the ungated
+       clock upstream of the gates. The set arrays' write enables come
+       from the end of the insert loop's compare, so their setup to the
+       gate is the new critical case.
+   * - The bank's timing view at the top
+     - No port arc changes. The bank's clock latency can change, so its
+       views must be written again from the new layout.
+
+The review showed the three minor faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The bank's scan comment said that the scan ports stay
+       unconnected in the RTL, while scan_en now drives the test enable
+       of six clock gates in each bank.
+     - Minor
+     - Comment corrected.
+     - Reading of the RTL
+     - Done
+   * - G2
+     - The register file wrappers said that a port clock pulses only in
+       a cycle that enables the port. In scan shift it pulses at every
+       edge.
+     - Minor
+     - Comment corrected.
+     - Scan shift simulation through every chain
+     - Done
+   * - G3
+     - The specification stated the macro's rule for a read and a write
+       of one address at one edge as if both ports shared one clock, and
+       did not describe the port gates.
+     - Minor
+     - Specification, Memories and Clocks, now describe the port clocks
+       and state that the insert loop's forwarding makes the collision
+       rule unused.
+     - make read-check (a port clock that rises with its enable low
+       fails), with two self-test patches that hold a gate open
+     - Pass

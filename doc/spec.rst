@@ -361,9 +361,8 @@ free entries, so the loss of a single node lowers the count by one quad.
 
 All fifteen SRAMs are 1R1W register files of the kit, with a registered
 read that gives data 218 ps after the clock (typical view). The project
-writes their models from the Liberty and LEF pins. A read and a write
-of one address at the same edge return the old word, and the write mask
-is active high. The table below lists the instances.
+writes their models from the Liberty and LEF pins. The write mask is
+active high. The table below lists the instances.
 
 ============== ================== ===== =========================================
 Instance       Macro              Level Contents
@@ -379,6 +378,21 @@ Valid bits, the slot table and the issue order are registers, so that no
 SRAM needs a second port. The Liberty views are typical only, so the
 macros carry a 10% derate, and every figure that rests on them is an
 estimate.
+
+Each port's clock passes a clock gate of its own in the wrapper
+(``u_read_cg``, ``u_write_cg``), enabled by the port's enable with
+``scan_en`` as test enable, so that a port's clock pulses only in a
+cycle that reads or writes and in every shift cycle. The Liberty views
+charge 1.345 pJ at each edge of each clock pin whether or not the port
+is enabled, which was about 5.4 mW a file at 1 GHz with free-running
+clocks. A port whose clock does not pulse keeps its read data, as it
+does with its enable low.
+
+A read and a write of one address at one edge return the old word in
+the models. The insert loop does not depend on this rule, because
+wherever its read meets the previous insert's write of the same way and
+set, the forwarded word replaces the one read (section 3.1), and no
+other register file is read and written at one address in one cycle.
 
 A read costs power whether or not its word is used, so each read enable
 is asserted only under the condition in the table below. Every one of
@@ -481,7 +495,9 @@ gives the clock trees of both levels. In short, the four banks stand
 in two rows, the north row upright and the south row mirrored, with
 the top's logic in a horizontal spine between them. Each level has one
 clock tree for ``clk`` from its clock pin, and the banks' clock passes
-the top's clock gate ``u_bank_cg`` before it enters the banks.
+the top's clock gate ``u_bank_cg`` before it enters the banks. Each
+register file port has a clock gate of its own (section 4), thirty in
+all, whose outputs drive only macro clock pins.
 
 8 Status of the RTL
 ===================
@@ -501,15 +517,24 @@ Changes after the freeze:
   registered bits equal the former decodes in every cycle, so the
   ring's STATUS reads are unchanged.
 
-Release 1.1 leaves ``rtl/`` as it is and changes the design through the
-patches of ``eco/``, each carried into the routed database of its level
-by a functional ECO:
+Release 1.1 left ``rtl/`` as it was and changed the design through
+patches, each carried into the routed database of its level by a
+functional ECO:
 
-- ``eco/rtl/top_ring_reload.patch``: the reload mark of the CTRL
-  handshake (section 2.8). The ring run found that after ``rst_n`` the
-  clk side could take a transfer left over from before the reset as the
-  reload (design review, finding E1). ``eco/constraints`` bounds the
-  new register's crossing as it does the held value.
-- ``eco/rtl/bank_slot_field.patch``: the slot field of the set word is
-  written as zero (section 3.1), because nothing reads it back, as the
-  proof of the bank's mutant 28 showed (design review, finding E2).
+- The reload mark of the CTRL handshake (section 2.8). The ring run
+  found that after ``rst_n`` the clk side could take a transfer left
+  over from before the reset as the reload (design review, finding E1).
+  The constraints bound the new register's crossing as they do the held
+  value.
+- The slot field of the set word is written as zero (section 3.1),
+  because nothing reads it back, as the proof of the bank's mutant 28
+  showed (design review, finding E2).
+
+Release 1.2 holds both changes in ``rtl/`` and ``constraints/`` and is
+built through the whole flow from synthesis. It adds one change:
+
+- A clock gate behind each register file port (section 4). Release
+  1.1's workload run spent 16.6 mW of each bank's 33.1 mW on register
+  file clock edges, most of them with the port disabled (run record
+  "Register file port clocks"). The change was reviewed before layout
+  (design review, section 5).
