@@ -84,3 +84,11 @@ ci_3385cf9,3385cf9,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 1
 release_171c2bd_bank,171c2bd,bank,signoff,103.9,0,19.4,0,0,3821,make signoff SIGNOFF_ARGS=--release from a clean clone: lsw_bank_eco SIGNOFF PASS with the record compared (function_eco_1_1)
 release_171c2bd_top,171c2bd,top,signoff,23.1,0,10.2,,0,7267,make signoff SIGNOFF_ARGS=--release from a clean clone: lsw_top_eco SIGNOFF PASS; every project script passed; 76 min (function_eco_1_1)
 ci_da2fac6,da2fac6,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 11 steps passed in 503 s
+p11_bank,171c2bd,bank,power,,,,,,,sign-off --only power on release 1.1's routed bank: 33.10 mW; register files 23.57 (power_1_2)
+p11_top,171c2bd,top,power,,,,,,,sign-off --only power on release 1.1's routed top: 196.60 mW; banks 132.40; line broadcast 17.86 (power_1_2)
+a1_top,f5baad4,top,signoff,12.3,0,10.2,,,,port clock gates; top 153.24 mW; drop VDD 1.52 VDD_WIN 0.83 VSS 1.71% (power_1_2)
+a2_bank,19161fe,bank,signoff,72.7,0,19.3,0,0,,release 1.1's pins; bank 22.28 mW; drop 0.25%; frozen check against release 1.1 passed (power_1_2)
+a2_top,19161fe,top,signoff,17.0,0,10.4,,,,release 1.1's pins; drop as a1 (power_1_2)
+a3_top,19161fe,top,signoff,28.0,0,9.7,,0,,M5 straps 0.216 um and routed threshold swaps (working tree); 152.74 mW; drop VDD 1.55 VDD_WIN 0.83 VSS 1.49%; frozen passed (power_1_2)
+a4_top_flow,2d26532,top,8_eco,22.3,0,11.5,,0,,window lanes over the inner half of each bank column; flow's own timing; 0 routing violations (power_1_2)
+drc_1_2_bank_31,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 31: 36 of 98 windows; 15116 stock markers in 11 rules; 706 s (drc_draws_1_2)
