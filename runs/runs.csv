@@ -92,3 +92,7 @@ a2_top,19161fe,top,signoff,17.0,0,10.4,,,,release 1.1's pins; drop as a1 (power_
 a3_top,19161fe,top,signoff,28.0,0,9.7,,0,,M5 straps 0.216 um and routed threshold swaps (working tree); 152.74 mW; drop VDD 1.55 VDD_WIN 0.83 VSS 1.49%; frozen passed (power_1_2)
 a4_top_flow,2d26532,top,8_eco,22.3,0,11.5,,0,,window lanes over the inner half of each bank column; flow's own timing; 0 routing violations (power_1_2)
 drc_1_2_bank_31,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 31: 36 of 98 windows; 15116 stock markers in 11 rules; 706 s (drc_draws_1_2)
+record_1_2_bank,1d5ef36,bank,signoff,72.7,0,19.3,0,0,3847,make signoff THREADS=8 SIGNOFF_ARGS=--record from a clean clone: lsw_bank SIGNOFF PASS; 22.28 mW; drop 0.25% (power_1_2)
+record_1_2_top,1d5ef36,top,signoff,25.1,0,11.4,,0,,make signoff THREADS=8 SIGNOFF_ARGS=--record from a clean clone: lsw_top SIGNOFF PASS; 152.75 mW; drop VDD 1.53 VDD_WIN 0.83 VSS 1.50%; every project script passed; IR sum 1.78% (power_1_2)
+drc_1_2_bank_32,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 32 on the layout of the record run (same final DEF): 36 of 98 windows (drc_draws_1_2)
+drc_1_2_top_31,2d26532,top,drc,,,,,0,,signoff --only drc --seed 31 on the layout of the record run (same final DEF): 212086 stock markers; 1647 s (drc_draws_1_2)
