@@ -3,7 +3,7 @@
 # ============================================================================
 
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *set_way0* [$inst getName]]} {
+  if {[string match *set_way0.u_macro [$inst getName]]} {
     [$inst findITerm VSS] disconnect
   }
 }
