@@ -96,3 +96,7 @@ record_1_2_bank,1d5ef36,bank,signoff,72.7,0,19.3,0,0,3847,make signoff THREADS=8
 record_1_2_top,1d5ef36,top,signoff,25.1,0,11.4,,0,,make signoff THREADS=8 SIGNOFF_ARGS=--record from a clean clone: lsw_top SIGNOFF PASS; 152.75 mW; drop VDD 1.53 VDD_WIN 0.83 VSS 1.50%; every project script passed; IR sum 1.78% (power_1_2)
 drc_1_2_bank_32,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 32 on the layout of the record run (same final DEF): 36 of 98 windows (drc_draws_1_2)
 drc_1_2_top_31,2d26532,top,drc,,,,,0,,signoff --only drc --seed 31 on the layout of the record run (same final DEF): 212086 stock markers; 1647 s (drc_draws_1_2)
+drc_1_2_bank_33,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 33 on the layout of the record run (same final DEF) (drc_draws_1_2)
+drc_1_2_bank_34,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 34 on the layout of the record run (same final DEF) (drc_draws_1_2)
+handoff_1d5ef36,1d5ef36,both,handoff,21.6,,,,,,make handoff on the record run's databases: 26 views written and read back in 218 s; top timed from the bank's slow Liberty view +21.6 ps against sign-off's +25.1 ps
+ci_8881b00,8881b00,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 12 steps passed in 997 s; the flow gate self-test's supply case also cut the new port gates' supply (fixed in b2b86da)
