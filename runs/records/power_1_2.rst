@@ -136,8 +136,8 @@ own current enters. A4 is the grid of release 1.2.
 
 The record run (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a
 clean clone of commit 1d5ef36, run ``record_1_2``) built A4 from RTL to
-GDS. The bank gave SIGNOFF PASS with the figures below, and the top's
-power, drop, slack and routing checks passed.
+GDS. Both levels gave SIGNOFF PASS, with every project script passing,
+and the figures below.
 
 ============================ ============ ===============
 Figure                       Release 1.1  Release 1.2
@@ -149,6 +149,9 @@ Bank combinational logic     2.51 mW      2.50 mW
 Bank setup, SS               +103.9 ps    +72.7 ps
 Bank hold, FF                +19.4 ps     +19.3 ps
 Bank drop                    0.39/0.40%   0.25%
+Top power                    196.60 mW    152.75 mW
+Top setup, SS                +23.1 ps     +25.1 ps
+Top hold, FF                 +10.2 ps     +11.4 ps
 Top drop VDD                 1.52%        1.53%
 Top drop VDD_WIN             1.23%        0.83%
 Top drop VSS                 1.63%        1.50%
@@ -172,6 +175,9 @@ spine's east end, with M8 and M9 at their widest straps.
 
 5 What failed or went unchecked
 ===============================
+
+- The breakdown by unit after the change was made on run a1 only, not
+  on the record run, whose totals are given by sign-off's groups.
 
 - The layer sensitivities were taken with a copy of sign-off's IR
   script on one layout, scaled by hand, and are not a sign-off figure.
