@@ -285,24 +285,27 @@ the straps of every layer and the reasons for them.
 
 The drop budget is 3% of the supply at 1.25 times peak power, of which
 each bank takes 0.6% and the top 1.8%. The table below gives the static
-drop at peak from the sign-off runs of ``make signoff`` at commit
-d59c32b, with ideal supplies at the bumps for the top and at the M6
-supply pins for the bank.
+drop at peak from the record run of release 1.2 (``make signoff`` at
+commit 1d5ef36), with ideal supplies at the bumps for the top and at
+the M6 supply pins for the bank. The bank's figure is its worse rail.
 
 ======== ======= ====== ====== ======
 Level    Net     Drop   Limit  Result
 ======== ======= ====== ====== ======
-lsw_bank VDD     0.39%  0.6%   pass
-lsw_bank VSS     0.40%  0.6%   pass
-lsw_top  VDD     1.52%  1.8%   pass
-lsw_top  VDD_WIN 1.23%  1.8%   pass
-lsw_top  VSS     1.63%  1.8%   pass
+lsw_bank VDD     0.25%  0.6%   pass
+lsw_bank VSS     0.25%  0.6%   pass
+lsw_top  VDD     1.53%  1.8%   pass
+lsw_top  VDD_WIN 0.83%  1.8%   pass
+lsw_top  VSS     1.50%  1.8%   pass
 ======== ======= ====== ====== ======
 
 Peak draw is the workload run's steady window of full-rate sorting, in
-which the top drew 196.6 mW in func at the typical corner, with each
-bank counted at the 33.1 mW of its own run. The bank's drop and the
-top's add up to 2.03% on VSS, within the 2.4% of the budget at peak.
+which the top drew 152.75 mW in func at the typical corner, with each
+bank counted at the 22.28 mW of its own run (release 1.1: 196.6 and
+33.1 mW). The saving comes from the clock gate behind each register
+file port, which pulses the port's clock only in a cycle that enables
+the port, and at every edge in scan shift. The bank's drop and the
+top's add up to 1.78% at most, within the 2.4% of the budget at peak.
 
 Both levels gave SIGNOFF PASS in that run, with the drop check
 passing.
