@@ -100,3 +100,4 @@ drc_1_2_bank_33,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 33 on the layo
 drc_1_2_bank_34,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 34 on the layout of the record run (same final DEF) (drc_draws_1_2)
 handoff_1d5ef36,1d5ef36,both,handoff,21.6,,,,,,make handoff on the record run's databases: 26 views written and read back in 218 s; top timed from the bank's slow Liberty view +21.6 ps against sign-off's +25.1 ps
 ci_8881b00,8881b00,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 12 steps passed in 997 s; the flow gate self-test's supply case also cut the new port gates' supply (fixed in b2b86da)
+ci_b2b86da,b2b86da,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 557 s
