@@ -263,6 +263,28 @@ handoff:
 	@echo "handoff: $$(find $(HANDOFF) -maxdepth 1 -type f | wc -l) views in $(HANDOFF)," \
 	  "$$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/start) )) s"
 
+# ============================================================================
+# Outline and pins against release 1.1
+# ============================================================================
+
+# Release 1.1 is rebuilt from its own commit in a folder of its own, and
+# sign-off's frozen check compares the outline, ports and pins of each
+# release layout with it. RELEASE_1_1_DIR may name a checkout of that
+# commit whose ECO stage has already run.
+RELEASE_1_1     := 171c2bd
+RELEASE_1_1_DIR ?= build/release_1_1
+
+.PHONY: pins-1-1
+pins-1-1: $(RELEASE_LAYOUT_bank) $(RELEASE_LAYOUT_top)
+	@if [ ! -f $(RELEASE_1_1_DIR)/Makefile ]; then \
+	  mkdir -p $(RELEASE_1_1_DIR) && git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR); \
+	fi
+	$(MAKE) -C $(RELEASE_1_1_DIR) eco THREADS=$(THREADS)
+	signoff run signoff/lsw_bank_pins_1_1.toml --only frozen --out build/signoff/lsw_bank_pins_1_1 \
+	  -D release_1_1=$(RELEASE_1_1_DIR)
+	signoff run signoff/lsw_top_pins_1_1.toml --only frozen --out build/signoff/lsw_top_pins_1_1 \
+	  -D release_1_1=$(RELEASE_1_1_DIR)
+
 .PHONY: all versions
 all: synth equiv $(FLOW_TARGETS)
 
