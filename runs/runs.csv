@@ -101,3 +101,10 @@ drc_1_2_bank_34,2d26532,bank,drc,,,,,0,,signoff --only drc --seed 34 on the layo
 handoff_1d5ef36,1d5ef36,both,handoff,21.6,,,,,,make handoff on the record run's databases: 26 views written and read back in 218 s; top timed from the bank's slow Liberty view +21.6 ps against sign-off's +25.1 ps
 ci_8881b00,8881b00,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 12 steps passed in 997 s; the flow gate self-test's supply case also cut the new port gates' supply (fixed in b2b86da)
 ci_b2b86da,b2b86da,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 557 s
+release_1_2_bank,8a724ca,bank,signoff,72.7,0,19.3,0,0,3847,make signoff THREADS=8 SIGNOFF_ARGS=--release from a clean clone: lsw_bank SIGNOFF PASS with the record compared; 22.28 mW; drop 0.25% (power_1_2)
+release_1_2_top,8a724ca,top,signoff,25.1,0,11.4,,0,,make signoff THREADS=8 SIGNOFF_ARGS=--release from a clean clone: lsw_top SIGNOFF PASS with the record compared; every project script passed; 41 min in all (power_1_2)
+pins_1_1_bank,8a724ca,bank,frozen,,,,,,,frozen check (ports pins pin_order outline) of the release run's bank against release 1.1 rebuilt at 171c2bd: 0 changes (power_1_2)
+pins_1_1_top,8a724ca,top,frozen,,,,,,,frozen check (ports pins pin_order outline) of the release run's top against release 1.1 rebuilt at 171c2bd: 0 changes (power_1_2)
+handoff_8a724ca,8a724ca,both,handoff,21.6,,,,,,make handoff on the release run's databases: 26 views written and read back in 39 s; top timed from the bank's slow Liberty view +21.6 ps against sign-off's +25.1 ps
+drc_1_2_top_32,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 32 on the release run's layout: 131 of 651 windows; 217003 stock markers in 16 rules; 1320 s (drc_draws_1_2)
+drc_1_2_top_33,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 33 on the release run's layout: 131 of 651 windows; 213031 stock markers in 16 rules; 1345 s (drc_draws_1_2)

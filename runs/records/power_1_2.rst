@@ -173,6 +173,42 @@ A4), so it stands in ``signoff/pending`` with its best figure of 1.53%.
 What limits it is the VDD current of the quad-store memories at the
 spine's east end, with M8 and M9 at their widest straps.
 
+The release run (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from
+a second clean clone, of commit 8a724ca, run ``release_1_2``) rebuilt
+both levels from RTL to GDS in 41 minutes. Both gave SIGNOFF PASS, with
+every recorded figure matching the record, and every project script
+passed.
+
+4.1 Outline and pins
+--------------------
+
+Release 1.1 was rebuilt from its own commit (171c2bd, ``make eco`` in a
+clone of its own), and sign-off's frozen check compared the final
+layouts of the release run with its final layouts, keeping ports,
+pins, pin order and outline (``signoff/lsw_LEVEL_pins_1_1.toml``, run
+with ``--only frozen``). Both levels passed with no change, as the
+lines below show.
+
+.. code-block:: text
+
+   signoff 1.6d: lsw_bank_pins_1_1 (block, asap7)
+   PASS  frozen       4 of 4 items passed, 50 s
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+   figures: cells_added=1573 cells_removed=1376 cells_resized=10690 cells_moved=23914 nets_rerouted=27415
+   signoff 1.6d: lsw_top_pins_1_1 (block, asap7)
+   PASS  frozen       4 of 4 items passed, 113 s
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+   figures: cells_added=15776 cells_removed=16863 cells_resized=25782 cells_moved=42344 nets_rerouted=71273
+
+The LEF views of the two releases were not compared, since the frozen
+check covers the same pins and outline.
+
 5 What failed or went unchecked
 ===============================
 
