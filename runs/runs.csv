@@ -108,3 +108,5 @@ pins_1_1_top,8a724ca,top,frozen,,,,,,,frozen check (ports pins pin_order outline
 handoff_8a724ca,8a724ca,both,handoff,21.6,,,,,,make handoff on the release run's databases: 26 views written and read back in 39 s; top timed from the bank's slow Liberty view +21.6 ps against sign-off's +25.1 ps
 drc_1_2_top_32,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 32 on the release run's layout: 131 of 651 windows; 217003 stock markers in 16 rules; 1320 s (drc_draws_1_2)
 drc_1_2_top_33,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 33 on the release run's layout: 131 of 651 windows; 213031 stock markers in 16 rules; 1345 s (drc_draws_1_2)
+drc_1_2_top_34,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 34 -j 8 on the release run's layout: 131 of 651 windows; 214251 stock markers in 16 rules; 778 s (drc_draws_1_2)
+ci_32b7bf0,32b7bf0,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 302 s
