@@ -206,8 +206,22 @@ lines below show.
            pass outline: 0 changes
    figures: cells_added=15776 cells_removed=16863 cells_resized=25782 cells_moved=42344 nets_rerouted=71273
 
-The LEF views of the two releases were not compared, since the frozen
-check covers the same pins and outline.
+The LEF views were compared as well. ``runs/lef_compare.py`` reads the
+SIZE and every PIN (direction, use, layer and rectangles) of two
+abstracts and fails on any difference. It compared release 1.1's views
+(written by its ECO stage) with the hand-off views of the release run,
+and it was seen to fail on a copy of the bank's view with one edge of
+the clk pin moved by 36 nm, and on a copy of the top's view with clk
+renamed.
+
+.. code-block:: text
+
+   size        136.944 BY 65.34  136.944 BY 65.34
+   pins        1303  1303
+   LEF COMPARE PASS: same size and pins
+   size        301.86 BY 201.42  301.86 BY 201.42
+   pins        1778  1778
+   LEF COMPARE PASS: same size and pins
 
 5 What failed or went unchecked
 ===============================
