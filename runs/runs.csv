@@ -111,3 +111,4 @@ drc_1_2_top_33,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 33 on the releas
 drc_1_2_top_34,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 34 -j 8 on the release run's layout: 131 of 651 windows; 214251 stock markers in 16 rules; 778 s (drc_draws_1_2)
 ci_32b7bf0,32b7bf0,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 302 s
 lef_1_1_1_2,8a724ca,both,lef,,,,,,,runs/lef_compare.py on release 1.1's LEF views (ECO stage of 171c2bd) and the release run's hand-off LEF views: same size and pins at both levels (power_1_2)
+ci_3cbb8d4,3cbb8d4,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 307 s
