@@ -285,6 +285,35 @@ pins-1-1: $(RELEASE_LAYOUT_bank) $(RELEASE_LAYOUT_top)
 	signoff run signoff/lsw_top_pins_1_1.toml --only frozen --out build/signoff/lsw_top_pins_1_1 \
 	  -D release_1_1=$(RELEASE_1_1_DIR)
 
+# ============================================================================
+# Outline and pins against release 1.2
+# ============================================================================
+
+# Release 1.2 is rebuilt from its own commit in a folder of its own. It has
+# no ECO patches, so its release layouts are the flow's final ones.
+# RELEASE_1_2_DIR may name a checkout of that commit whose layouts have
+# already run; RELEASE_1_2_BUILD may name a build folder of that commit made
+# elsewhere, which is then taken as it stands and nothing is rebuilt.
+RELEASE_1_2       := 8a724ca
+RELEASE_1_2_DIR   ?= build/release_1_2
+RELEASE_1_2_BUILD ?= $(RELEASE_1_2_DIR)/build
+
+.PHONY: pins-1-2
+pins-1-2: $(RELEASE_LAYOUT_bank) $(RELEASE_LAYOUT_top)
+ifeq ($(RELEASE_1_2_BUILD),$(RELEASE_1_2_DIR)/build)
+	@if [ ! -f $(RELEASE_1_2_DIR)/Makefile ]; then \
+	  mkdir -p $(RELEASE_1_2_DIR) && git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR); \
+	fi
+	$(MAKE) -C $(RELEASE_1_2_DIR) layout-bank layout-top THREADS=$(THREADS)
+endif
+	@for def in $(RELEASE_1_2_BUILD)/bank/final/lsw_bank.def $(RELEASE_1_2_BUILD)/top/final/lsw_top.def; do \
+	  [ -f $$def ] || { echo "pins-1-2: $$def is missing"; exit 1; }; \
+	done
+	signoff run signoff/lsw_bank_pins_1_2.toml --only frozen --out build/signoff/lsw_bank_pins_1_2 \
+	  -D release_1_2=$(RELEASE_1_2_BUILD)
+	signoff run signoff/lsw_top_pins_1_2.toml --only frozen --out build/signoff/lsw_top_pins_1_2 \
+	  -D release_1_2=$(RELEASE_1_2_BUILD)
+
 .PHONY: all versions
 all: synth equiv $(FLOW_TARGETS)
 
