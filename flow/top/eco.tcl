@@ -19,7 +19,7 @@ proc route_again {report} {
 
 # A second router call on the routed top restarts its first passes, and
 # in one run it took the markers from 9 to 114. The top therefore gets no
-# second call here, and what markers are left stand in the pending list.
+# second call here, and sign-off's routing check judges what is left.
 
 # -----------------------------------------------------------------------------
 # Timing
@@ -27,38 +27,34 @@ proc route_again {report} {
 
 # The port delays count from the register nearest the mean clock arrival,
 # which is chosen on extracted wires, as in sign-off. The extraction
-# refuses a layout with shorts, and a repair on placement estimates would
-# undo the buffering of long wires (it took out 11,690 buffers), so timing
-# is then left as the global route left it.
-if {[catch {extract_for_timing $results_dir/7_detail_route.spef} message]} {
-  puts "extraction: $message; timing left as routed"
-} else {
-  set ::clock_tree_built 1
-  read_constraints
-  report_stage_timing 8_eco_before extracted
+# refuses a layout with shorts, and the stage then stops: a repair on
+# placement estimates would undo the buffering of long wires (it took out
+# 11,690 buffers).
+extract_for_timing $results_dir/7_detail_route.spef
+set ::clock_tree_built 1
+read_constraints
+report_stage_timing 8_eco_before extracted
 
-  # New and resized cells are routed again from fresh guides; every other
-  # wire stays. Slew and load were repaired at global route. A second
-  # repair_design here buffered about 230 long nets into the bank pins
-  # again, and their new routes, taken round the spine's full edges,
-  # cost the line broadcast 90 ps.
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  route_again 8_eco
+# New and resized cells are routed again from fresh guides; every other
+# wire stays. Slew and load were repaired at global route. A second
+# repair_design here buffered about 230 long nets into the bank pins
+# again, and their new routes, taken round the spine's full edges,
+# cost the line broadcast 90 ps.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+route_again 8_eco
 
-  # Threshold swaps on the routed wires
-  # A swap keeps the cell's footprint, so no wire changes. The flow's
-  # extraction reads these paths about 10 ps slower than sign-off's.
-  extract_for_timing $results_dir/8_eco_routed.spef
-  repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap \
-    -skip_cell_moves -match_cell_footprint
-}
+# Threshold swaps on the routed wires
+# A swap keeps the cell's footprint, so no wire changes. The flow's
+# extraction reads these paths about 10 ps slower than sign-off's.
+extract_for_timing $results_dir/8_eco_routed.spef
+repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap \
+  -skip_cell_moves -match_cell_footprint
 
 report_area 8_eco
 save_stage 8_eco
-if {![catch {extract_for_timing $results_dir/8_eco.spef}]} {
-  report_stage_timing 8_eco extracted
-}
+extract_for_timing $results_dir/8_eco.spef
+report_stage_timing 8_eco extracted

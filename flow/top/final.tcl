@@ -16,12 +16,7 @@ write_db      $results_dir/$design_top.odb
 write_def     $results_dir/$design_top.def
 write_verilog $results_dir/$design_top.v
 
-# The extraction refuses a layout with shorts, which the report then
-# leaves out.
-if {![catch {extract_for_timing $results_dir/$design_top.spef} message]} {
-  set ::clock_tree_built 1
-  read_constraints
-  report_stage_timing lsw_top extracted
-} else {
-  puts "extraction: $message"
-}
+extract_for_timing $results_dir/$design_top.spef
+set ::clock_tree_built 1
+read_constraints
+report_stage_timing lsw_top extracted
