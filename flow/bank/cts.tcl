@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/spares.tcl
 
 load_stage 4_place
 read_constraints
@@ -24,6 +25,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -sink_clustering_enable -balance_levels
 
 attach_clock_pins $macro_clock_pins
+hold_spare_flops
 
 # -----------------------------------------------------------------------------
 # Repair

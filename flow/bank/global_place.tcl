@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/spares.tcl
 
 load_stage 2_pdn
 read_constraints
@@ -13,7 +14,13 @@ global_placement -timing_driven -density $place_density
 
 stitch_scan_chains $scan_chain_count $scan_chain_first
 
-# The stitch adds port buffers after the grid has connected every cell
+# Spares come after the stitch, which leaves them out of the chains, and
+# stay where they are placed from here on.
+place_spare_groups
+report_spare_groups
+
+# The stitch and the spares add cells after the grid has connected every
+# cell
 global_connect
 
 report_area 3_global_place

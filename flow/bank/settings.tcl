@@ -83,6 +83,37 @@ set scan_enable_port scan_en
 set scan_exclude     {*stage1*}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One group: the kinds that the netlists use most, a scan flop like the
+# registers' and the ties. Derived in the floorplan document, section on
+# spare cells.
+set spare_pattern spare_*
+set spare_group {
+  inv   INVx1_ASAP7_75t_R   2
+  buf   BUFx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2  NOR2x1_ASAP7_75t_R  1
+  and2  AND2x2_ASAP7_75t_R  1
+  or2   OR2x2_ASAP7_75t_R   1
+  ao21  AO21x1_ASAP7_75t_R  1
+  ao32  AO32x1_ASAP7_75t_R  1
+  oa332 OA332x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x2_ASAP7_75t_R  1
+  dff   SDFHx1_ASAP7_75t_R  1
+}
+# Six columns and four rows over the core; points beside a macro move
+# along their row out of its halo and keep-out.
+set spare_pitch   {22.464 15.795}
+set spare_search  6.0
+set spare_halo    [list $macro_halo_x $macro_halo_y]
+# A group needs this share of free sites within 3 um of it
+set spare_window  3.0
+set spare_density 0.90
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 

@@ -113,6 +113,37 @@ set scan_enable_port scan_en
 set scan_exclude     {*.stage1*}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One group: the kinds that the netlists use most, a scan flop like the
+# registers' and the ties. Derived in the floorplan document, section on
+# spare cells.
+set spare_pattern spare_*
+set spare_group {
+  inv   INVx1_ASAP7_75t_R   2
+  buf   BUFx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2  NOR2x1_ASAP7_75t_R  1
+  and2  AND2x2_ASAP7_75t_R  1
+  or2   OR2x2_ASAP7_75t_R   1
+  ao21  AO21x1_ASAP7_75t_R  1
+  ao32  AO32x1_ASAP7_75t_R  1
+  oa332 OA332x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x2_ASAP7_75t_R  1
+  dff   SDFHx1_ASAP7_75t_R  1
+}
+# Eleven columns and nine rows over the core. Three grid rows cross the
+# spine, and columns 5 and 10 fall in the centre and east channels.
+set spare_pitch   {27.24 22.13}
+set spare_search  6.0
+set spare_halo    [list $macro_halo $macro_halo]
+# A group needs this share of free sites within 3 um of it
+set spare_window  3.0
+set spare_density 0.90
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
