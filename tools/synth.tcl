@@ -8,7 +8,7 @@ foreach word $argv {
   }
   set arg($key) $value
 }
-foreach key {parameters blackboxes libs} {
+foreach key {parameters blackboxes libs cells} {
   if {![info exists arg($key)]} { set arg($key) {} }
 }
 if {![info exists arg(threads)]} { set arg(threads) 4 }
@@ -64,6 +64,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
 # The clock gate that the RTL wrapper instantiates is also the one inferred
 unset_dont_use ICGx1_ASAP7_75t_R
 
+# A list of cells maps the design onto those alone, as the spare cells of a
+# metal-only ECO
+if {$arg(cells) ne ""} {
+  set_dont_use *
+  unset_dont_use $arg(cells)
+}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $arg(threads)
 
@@ -80,7 +87,9 @@ set_design_rules -same_polarity
 # Enables of fewer than 16 bits keep their multiplexers. Left to cost, the
 # bank got over a thousand gates of four flops each, and layout may leave
 # such small branches without a tree, which sign-off refuses.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+if {$arg(cells) eq ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+}
 
 # ----------------------------------------------------------------------------
 # Design

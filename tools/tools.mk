@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 # Words of tools/synth.tcl: top, out, sdc, files, parameters, blackboxes,
-# libs, threads (key=value)
+# libs, threads, cells (key=value)
 SYNTH         := gatesyn tools/synth.tcl
 SYNTH_INPUTS  := tools/synth.tcl /opt/signoff/sdc.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
