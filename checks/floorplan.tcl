@@ -22,6 +22,9 @@ set targets {
     top_signal_layer   M6
     top_supply_layer   M6
     supply_layers      {}
+    clock_ports        {clk}
+    power_net          VDD
+    ground_net         VSS
   }
   top {
     design             lsw_top
@@ -36,6 +39,9 @@ set targets {
     supply_layers      {M8 M9}
     outline_ratio      {1.4 1.6}
     channel_max        12.0
+    clock_ports        {clk ring_clk}
+    power_net          VDD
+    ground_net         VSS
   }
 }
 
@@ -45,6 +51,11 @@ set scan_enable    scan_en
 # Buffers that repair puts on a scan or enable net are walked through
 set repeater_depth 16
 set edge_tolerance 0.5
+
+# Ties of every spare group, beside the kinds that the settings list
+set spare_ties     {tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R}
+# Bins of the overlap search among placed cells, in um
+set spare_bin      10.0
 
 # -----------------------------------------------------------------------------
 # Item lines
@@ -448,6 +459,120 @@ proc port_parity {net port_name depth} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare groups
+# -----------------------------------------------------------------------------
+
+# Cells of a complete group: member name and master
+proc spare_members {} {
+  set members {}
+  foreach {kind master count} [setting spare_group] {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend members ${kind}_$index $master
+    }
+  }
+  foreach {kind master} $::spare_ties {
+    lappend members $kind $master
+  }
+  return $members
+}
+
+# Spare cells by group and member, and the names that fit no group
+proc spare_cells {} {
+  set pattern [setting spare_pattern]
+  set groups [dict create]
+  set strays {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    if {[regexp {^spare_(c\d{2}r\d{2})_([a-z0-9]+(?:_\d+)?)$} $name -> group member]} {
+      dict set groups $group $member $inst
+    } else {
+      lappend strays $name
+    }
+  }
+  return [list $groups $strays]
+}
+
+proc spare_count {count} {
+  return "$count spare[expr {$count == 1 ? "" : "s"}]"
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock port that drives a net through repeaters and clock gates, or ""
+proc clock_port_of {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in [dict get $::target clock_ports]} {
+      return [$bterm getName]
+    }
+  }
+  if {$depth >= 4 * $::repeater_depth} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst     [$iterm getInst]
+    set repeater [is_repeater [[$inst getMaster] getName]]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      if {$repeater || [$input getSigType] eq "CLOCK"} {
+        set port [clock_port_of [$input getNet] [expr {$depth + 1}]]
+        if {$port ne ""} {
+          return $port
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Placed cells by bins of spare_bin um, for the overlap search
+proc cell_bins {} {
+  set size [dbu $::spare_bin]
+  set bins [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [box_list [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    for {set i [expr {$x0 / $size}]} {$i <= ($x1 - 1) / $size} {incr i} {
+      for {set j [expr {$y0 / $size}]} {$j <= ($y1 - 1) / $size} {incr j} {
+        dict lappend bins $i,$j [list $inst $box]
+      }
+    }
+  }
+  return [list $size $bins]
+}
+
+proc overlapping_cell {inst box bins} {
+  lassign $bins size cells
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $size}]} {$i <= ($x1 - 1) / $size} {incr i} {
+    for {set j [expr {$y0 / $size}]} {$j <= ($y1 - 1) / $size} {incr j} {
+      if {![dict exists $cells $i,$j]} {
+        continue
+      }
+      foreach entry [dict get $cells $i,$j] {
+        lassign $entry other other_box
+        if {$other ne $inst && [overlaps $box $other_box]} {
+          return [$other getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -752,6 +877,7 @@ proc check_scan {} {
   set first  [dict get $target scan_first]
   set limit  [dict get $target scan_length]
   set exclude [setting scan_exclude]
+  set spare_pattern [setting spare_pattern]
   set setting_count [setting scan_chain_count]
   set setting_first [expr {$::level eq "bank" ? 0 : [setting scan_chain_first]}]
 
@@ -795,10 +921,15 @@ proc check_scan {} {
   set unchained {}
   set unscanned {}
   set kept_out 0
+  set spares 0
   set no_enable {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![is_flop $master]} {
+      continue
+    }
+    if {[string match $spare_pattern [$inst getName]]} {
+      incr spares
       continue
     }
     if {![is_scan_flop $master]} {
@@ -819,7 +950,8 @@ proc check_scan {} {
     }
   }
   item scan_unchained [expr {$scan_flops > 0 && [llength $unchained] == 0}] \
-    "[llength $unchained] of $scan_flops [lrange $unchained 0 0]" "every scan flop on a chain"
+    "[llength $unchained] of $scan_flops, [spare_count $spares] out [lrange $unchained 0 0]" \
+    "every scan flop on a chain"
   item scan_unscanned [expr {[llength $unscanned] == 0}] \
     "[llength $unscanned], $kept_out kept out [lrange $unscanned 0 0]" "only $exclude kept out"
   item scan_excluded [expr {[llength $excluded_in] == 0}] \
@@ -827,8 +959,303 @@ proc check_scan {} {
   item scan_end [expr {[llength $ends_excluded] == 0}] \
     "[llength $ends_excluded] end on *stage1* [lrange $ends_excluded 0 0]" "none"
   item scan_enable [expr {$scan_flops > 0 && [llength $no_enable] == 0}] \
-    "[expr {$scan_flops - [llength $no_enable]}] of $scan_flops [lrange $no_enable 0 0]" \
+    "[expr {$scan_flops - [llength $no_enable]}] of $scan_flops, [spare_count $spares] out [lrange $no_enable 0 0]" \
     "every SE from $::scan_enable"
+}
+
+proc check_spares {} {
+  global block target
+  set members [spare_members]
+  lassign [spare_cells] groups strays
+  set names [dict keys $groups]
+
+  # Groups
+  set complete 0
+  set faults $strays
+  foreach group $names {
+    set cells [dict get $groups $group]
+    set problems {}
+    foreach {member master} $members {
+      if {![dict exists $cells $member]} {
+        lappend problems "$group lacks $member"
+      } elseif {[[[dict get $cells $member] getMaster] getName] ne $master} {
+        lappend problems "$group $member not $master"
+      }
+    }
+    foreach member [dict keys $cells] {
+      if {![dict exists $members $member]} {
+        lappend problems "$group has $member"
+      }
+    }
+    if {[llength $problems] == 0} {
+      incr complete
+    }
+    lappend faults {*}$problems
+  }
+  set measured "$complete of [llength $names] complete"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_groups [expr {$complete > 0 && $complete == [llength $names] && [llength $faults] == 0}] \
+    $measured "[expr {[llength $members] / 2}] cells a group, at least one"
+
+  # Ties: every input but a flop's clock on the group's tie-low net, which
+  # its own tielo drives and which reaches no other cell
+  set inputs 0
+  set tied   0
+  set faults {}
+  dict for {group cells} $groups {
+    set tie_name spare_${group}_lo
+    set tie [$block findNet $tie_name]
+    if {$tie eq "NULL"} {
+      lappend faults "no net $tie_name"
+    } else {
+      set drivers {}
+      foreach iterm [$tie getITerms] {
+        set owner [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [pin_name $iterm]
+        } elseif {![string match spare_${group}_* $owner]} {
+          lappend faults "$tie_name reaches [pin_name $iterm]"
+        }
+      }
+      if {[dict exists $cells tielo]} {
+        set own [list [pin_name [lindex [signal_iterms [dict get $cells tielo]] 0]]]
+      } else {
+        set own {}
+      }
+      if {[llength $own] == 0 || $drivers ne $own} {
+        lappend faults "$tie_name driven by {$drivers}"
+      }
+      if {[llength [$tie getBTerms]] > 0} {
+        lappend faults "$tie_name reaches a port"
+      }
+    }
+    dict for {member inst} $cells {
+      set flop [is_flop [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ($flop && [$iterm getSigType] eq "CLOCK")} {
+          continue
+        }
+        incr inputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $tie_name} {
+          incr tied
+        } else {
+          lappend faults "[pin_name $iterm] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      }
+    }
+  }
+  set measured "$tied of $inputs inputs"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_tied [expr {$inputs > 0 && [llength $faults] == 0}] $measured "on the group's tie-low net"
+
+  # Clocks
+  set flops 0
+  set clocked 0
+  set faults {}
+  dict for {group cells} $groups {
+    dict for {member inst} $cells {
+      if {![is_flop [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr flops
+      set clock ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "CLOCK"} {
+          set clock $iterm
+        }
+      }
+      set net [expr {$clock eq "" ? "NULL" : [$clock getNet]}]
+      if {$net eq "NULL"} {
+        lappend faults "[$inst getName] clock open"
+      } elseif {[$net getName] eq "spare_${group}_lo"} {
+        lappend faults "[$inst getName] clock on its tie net"
+      } elseif {[clock_port_of $net 0] eq ""} {
+        lappend faults "[$inst getName] clock [$net getName] from no clock port"
+      } else {
+        incr clocked
+      }
+    }
+  }
+  set measured "$clocked of $flops flops"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_clock [expr {$flops > 0 && [llength $faults] == 0}] $measured \
+    "clock from [join [dict get $target clock_ports] { or }]"
+
+  # Supply
+  set power  [dict get $target power_net]
+  set ground [dict get $target ground_net]
+  set cells_seen 0
+  set powered 0
+  set faults {}
+  dict for {group cells} $groups {
+    dict for {member inst} $cells {
+      incr cells_seen
+      set found [dict create POWER 0 GROUND 0]
+      set wrong {}
+      foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} {
+          continue
+        }
+        dict incr found $type
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? $power : $ground}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+          lappend wrong "[pin_name $iterm] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      }
+      if {[dict get $found POWER] == 0 || [dict get $found GROUND] == 0} {
+        lappend wrong "[$inst getName] without supply pins"
+      }
+      if {[llength $wrong] == 0} {
+        incr powered
+      }
+      lappend faults {*}$wrong
+    }
+  }
+  set measured "$powered of $cells_seen cells"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_powered [expr {$cells_seen > 0 && [llength $faults] == 0}] $measured "on $power and $ground"
+
+  # Grid: every cell of a group lies within spare_search plus the group's
+  # width of its grid point in x and in y, which allows a group that the
+  # flow slid along its row or moved to the next free row.
+  lassign [box_list [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  lassign [setting spare_pitch] pitch_x pitch_y
+  set search [setting spare_search]
+  set columns   [expr {int(($core_x1 - $core_x0) / double([dbu $pitch_x]))}]
+  set grid_rows [expr {int(($core_y1 - $core_y0) / double([dbu $pitch_y]))}]
+  set width 0
+  foreach {member master_name} $members {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare master $master_name not in the libraries"
+    }
+    incr width [$master getWidth]
+  }
+  set reach [expr {[dbu $search] + $width}]
+  set near 0
+  set farthest 0
+  set farthest_group ""
+  set faults {}
+  dict for {group cells} $groups {
+    scan $group c%dr%d column row
+    if {$column >= $columns || $row >= $grid_rows} {
+      lappend faults "$group beyond the grid of $columns by $grid_rows"
+      continue
+    }
+    set grid_x [expr {$core_x0 + round(($column + 0.5) * [dbu $pitch_x])}]
+    set grid_y [expr {$core_y0 + round(($row + 0.5) * [dbu $pitch_y])}]
+    set distance 0
+    dict for {member inst} $cells {
+      lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+      set distance [expr {max($distance, $grid_x - $x0, $x1 - $grid_x, $grid_y - $y0, $y1 - $grid_y)}]
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_group $group
+    }
+    if {$distance <= $reach} {
+      incr near
+    } else {
+      lappend faults [format "%s %.2f um off" $group [microns $distance]]
+    }
+  }
+  set measured [format "%d of %d, farthest %.2f um %s" $near [llength $names] [microns $farthest] $farthest_group]
+  if {[llength $faults] > 0} {
+    set measured "$near of [llength $names], [lindex $faults 0]"
+  }
+  item spare_grid [expr {$near > 0 && [llength $faults] == 0}] $measured \
+    [format "within %.2f um (%.1f + group %.2f)" [microns $reach] $search [microns $width]]
+
+  # Placement
+  set keepouts {}
+  foreach inst $::macros {
+    lassign [macro_halo $inst] halo_x halo_y
+    set outline [box_list [$inst getBBox]]
+    lappend keepouts [list $outline "under [$inst getName]"]
+    lappend keepouts [list [grow $outline [dbu $halo_x] [dbu $halo_y]] "in the halo of [$inst getName]"]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend keepouts [list [box_list [$blockage getBBox]] "in a blockage"]
+  }
+  set bins [cell_bins]
+  set clear 0
+  set faults {}
+  dict for {group cells} $groups {
+    dict for {member inst} $cells {
+      # The database reads a DEF's FIXED as FIRM, and writes FIRM and
+      # LOCKED as FIXED
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend faults "$name [string tolower [$inst getPlacementStatus]]"
+        continue
+      }
+      set box [box_list [$inst getBBox]]
+      set fault ""
+      foreach entry $keepouts {
+        lassign $entry keepout where
+        if {[overlaps $box $keepout]} {
+          set fault "$name $where"
+          break
+        }
+      }
+      if {$fault eq ""} {
+        set other [overlapping_cell $inst $box $bins]
+        if {$other ne ""} {
+          set fault "$name over $other"
+        }
+      }
+      if {$fault eq ""} {
+        incr clear
+      } else {
+        lappend faults $fault
+      }
+    }
+  }
+  set measured "$clear of $cells_seen cells"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_placement [expr {$cells_seen > 0 && [llength $faults] == 0}] $measured \
+    "fixed, clear of macros, halos, blockages, cells"
+
+  # Outputs
+  set outputs 0
+  set open 0
+  set faults {}
+  dict for {group cells} $groups {
+    dict for {member inst} $cells {
+      if {$member eq "tielo"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        if {[$iterm getNet] eq "NULL"} {
+          incr open
+        } else {
+          lappend faults "[pin_name $iterm] on [[$iterm getNet] getName]"
+        }
+      }
+    }
+  }
+  set measured "$open of $outputs open"
+  if {[llength $faults] > 0} {
+    append measured ", [lindex $faults 0]"
+  }
+  item spare_open [expr {$outputs > 0 && [llength $faults] == 0}] $measured "every output but the tielo's open"
 }
 
 proc check_layers {} {
@@ -996,6 +1423,7 @@ proc run_checks {} {
   check_macros
   check_pins
   check_scan
+  check_spares
   check_layers
   if {$level eq "top"} {
     check_outline

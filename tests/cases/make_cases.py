@@ -17,10 +17,42 @@ SIZES = {
     "DFFHQNx1_ASAP7_75t_R": (1080, 270),
     "BUFx2_ASAP7_75t_R": (270, 270),
     "TAPCELL_ASAP7_75t_R": (108, 270),
+    "INVx1_ASAP7_75t_R": (162, 270),
+    "NAND2x1_ASAP7_75t_R": (324, 270),
+    "NOR2x1_ASAP7_75t_R": (324, 270),
+    "AND2x2_ASAP7_75t_R": (324, 270),
+    "OR2x2_ASAP7_75t_R": (324, 270),
+    "AO21x1_ASAP7_75t_R": (324, 270),
+    "AO32x1_ASAP7_75t_R": (432, 270),
+    "OA332x1_ASAP7_75t_R": (594, 270),
+    "OAI22x1_ASAP7_75t_R": (540, 270),
+    "XOR2x2_ASAP7_75t_R": (594, 270),
+    "TIELOx1_ASAP7_75t_R": (162, 270),
+    "TIEHIx1_ASAP7_75t_R": (162, 270),
     "fakeregfile_64x64": (8360, 28000),
     "fakeregfile_128x64": (8360, 33600),
     "lsw_bank": (30000, 12000),
 }
+
+
+# One spare group: member, master and input pins, in the order of the row
+SPARE_GROUP = [
+    ("inv_0",   "INVx1_ASAP7_75t_R",   "A"),
+    ("inv_1",   "INVx1_ASAP7_75t_R",   "A"),
+    ("buf_0",   "BUFx2_ASAP7_75t_R",   "A"),
+    ("nand2_0", "NAND2x1_ASAP7_75t_R", "A B"),
+    ("nor2_0",  "NOR2x1_ASAP7_75t_R",  "A B"),
+    ("and2_0",  "AND2x2_ASAP7_75t_R",  "A B"),
+    ("or2_0",   "OR2x2_ASAP7_75t_R",   "A B"),
+    ("ao21_0",  "AO21x1_ASAP7_75t_R",  "A1 A2 B"),
+    ("ao32_0",  "AO32x1_ASAP7_75t_R",  "A1 A2 A3 B1 B2"),
+    ("oa332_0", "OA332x1_ASAP7_75t_R", "A1 A2 A3 B1 B2 B3 C1 C2"),
+    ("oai22_0", "OAI22x1_ASAP7_75t_R", "A1 A2 B1 B2"),
+    ("xor2_0",  "XOR2x2_ASAP7_75t_R",  "A B"),
+    ("dff_0",   "SDFHx1_ASAP7_75t_R",  "D SE SI"),
+    ("tielo",   "TIELOx1_ASAP7_75t_R", ""),
+    ("tiehi",   "TIEHIx1_ASAP7_75t_R", ""),
+]
 
 
 def um(value):
@@ -43,6 +75,8 @@ class Layout:
         self.special = {}
         self.nets = {}
         self.routes = {}
+        # Supply nets that list their cells instead of every cell
+        self.supply_cells = {}
 
     def add_rows(self, x0, x1, y0, y1):
         x0 = -(-x0 // SITE_WIDTH) * SITE_WIDTH
@@ -94,7 +128,8 @@ class Layout:
         lines.append("END BLOCKAGES")
         lines.append(f"SPECIALNETS {len(self.special)} ;")
         for net, (use, wires) in self.special.items():
-            lines.append(f"    - {net} ( * {net} )")
+            cells = self.supply_cells.get(net, ["*"])
+            lines.append(f"    - {net} " + " ".join(f"( {cell} {net} )" for cell in cells))
             keyword = "+ ROUTED"
             for layer, width, shape, (x0, y0), (x1, y1) in wires:
                 lines.append(f"      {keyword} {layer} {width} + SHAPE {shape} ( {x0} {y0} ) ( {x1} {y1} )")
@@ -155,6 +190,37 @@ def scan_cells(layout, chains, first, per_chain, names, unchained=0):
     return cells
 
 
+def row_at(layout, y):
+    for x0, row_y, sites, orient in layout.rows:
+        if row_y == y:
+            return orient
+    return "N"
+
+
+def spare_group(layout, group, x, y, clock, leave_out=()):
+    # Cells left to right from x, inputs on the group's tie-low net
+    tie = f"spare_{group}_lo"
+    orient = row_at(layout, y)
+    for member, master, inputs in SPARE_GROUP:
+        if member in leave_out:
+            continue
+        name = f"spare_{group}_{member}"
+        layout.place(name, master, x, y, orient, "FIXED")
+        x += SIZES[master][0]
+        for pin in inputs.split():
+            layout.connect(tie, (name, pin))
+        if member.startswith("dff"):
+            layout.connect(clock, (name, "CLK"))
+    layout.connect(tie, (f"spare_{group}_tielo", "L"))
+
+
+def move_pin(layout, terminal, net):
+    for terminals in layout.nets.values():
+        if terminal in terminals:
+            terminals.remove(terminal)
+    layout.connect(net, terminal)
+
+
 # -----------------------------------------------------------------------------
 # Bank
 # -----------------------------------------------------------------------------
@@ -194,6 +260,15 @@ def bank(variant):
     if variant == "halo":
         layout.place("u_extract.stray_buffer", "BUFx2_ASAP7_75t_R",
                      snap(macro_x - halo_x // 2, SITE_WIDTH), layout.rows[10][1], "N")
+
+    # One spare group in the row below the node store, 4.3 um below its
+    # grid point, which the macro covers
+    group = "c00r00" if variant == "spare_grid" else "c01r00"
+    spare_y = macro_y - halo_y + um(0.12) if variant == "spare_halo" else layout.rows[-1][1]
+    spare_group(layout, group, layout.rows[-1][0] + 36 * SITE_WIDTH, spare_y, "clk",
+                leave_out=("xor2_0",) if variant == "spare_missing" else ())
+    if variant == "spare_tied":
+        move_pin(layout, ("spare_c01r00_nand2_0", "B"), "scan_en")
 
     # Pins along the south edge, on M5 and M3
     pins = [("clk", "INPUT"), ("scan_en", "INPUT")]
@@ -263,6 +338,9 @@ def top(variant):
         layout.place(f"tap_{index}", "TAPCELL_ASAP7_75t_R", x, y, row_orient, "FIXED")
 
     cells = scan_cells(layout, 8, 16, 1, lambda chain, position: f"u_ingress.chain{chain}_reg")
+    cells.append(("u_ring.clock_buffer", "BUFx2_ASAP7_75t_R"))
+    layout.connect("ring_clk", ("u_ring.clock_buffer", "A"))
+    layout.connect("ring_clk_leaf", ("u_ring.clock_buffer", "Y"))
     cells.append(("u_ring.u_sync.stage1_reg", "DFFHQNx1_ASAP7_75t_R"))
     layout.connect("clk", ("u_ring.u_sync.stage1_reg", "CLK"))
     place_in_rows(layout, cells, 2 * SITE_WIDTH)
@@ -282,6 +360,17 @@ def top(variant):
     layout.pin("ring_data", "INPUT", "M5", west + bank_width + um(2.0),
                spine_y0 + um(6.0), ring_edge)
     layout.pin("win_pgood", "INPUT", "M5", west + bank_width + um(3.0), 0, "north")
+    layout.pin("ring_clk", "INPUT", "M5", west + bank_width + um(4.0), 0, "north")
+
+    # Spare groups in the spine; the first sits east of the memory's keep-out
+    spare_y = layout.rows[0][1] + 69 * ROW_HEIGHT
+    spare_group(layout, "c01r01", um(32.4), spare_y, "clk")
+    spare_group(layout, "c02r01", um(53.082), spare_y,
+                "spare_c02r01_lo" if variant == "spare_clock" else "ring_clk_leaf")
+    if variant == "spare_open":
+        move_pin(layout, ("spare_c01r01_buf_0", "Y"), "out_valid")
+    if variant == "spare_overlap":
+        layout.place("u_ingress.eco_buffer", "BUFx2_ASAP7_75t_R", um(32.4), spare_y, row_at(layout, spare_y))
 
     straps = [("M1", 18, "FOLLOWPIN", (margin, north_y - halo), (width - margin, north_y - halo)),
               ("M8", 1600, "STRIPE", (margin, spine_y0 + um(10.0)), (width - margin, spine_y0 + um(10.0))),
@@ -293,6 +382,9 @@ def top(variant):
                                         if layer == "M8" else
                                         (layer, w, shape, (x0 + um(4.0), y0), (x1 + um(4.0), y1))
                                         for layer, w, shape, (x0, y0), (x1, y1) in straps])
+    if variant == "spare_power":
+        layout.supply_cells["VDD"] = [name for name, master, *rest in layout.components
+                                      if master.endswith("_ASAP7_75t_R") and name != "spare_c02r01_xor2_0"]
     return layout
 
 
@@ -349,6 +441,10 @@ CASES = [
     ("bank", "scan_enable", "bank scan flop with SE left open"),
     ("bank", "supply_layer", "bank supply straps on M7"),
     ("bank", "signal_layer", "bank clk wire on M7"),
+    ("bank", "spare_missing", "bank spare group without its xor2"),
+    ("bank", "spare_tied", "bank spare nand2 input on scan_en"),
+    ("bank", "spare_grid", "bank spare group named for the column west of it"),
+    ("bank", "spare_halo", "bank spare group in the node store halo"),
     ("top", "good", "top that meets every floorplan target"),
     ("top", "channel", "top east channel 14 um wide"),
     ("top", "outline", "top spine 40 um, outline 1.29:1"),
@@ -357,6 +453,10 @@ CASES = [
     ("top", "pin_side", "top ring_data on the east edge"),
     ("top", "egress_layer", "top out_valid on M4"),
     ("top", "supply_mesh", "top with no M8 straps"),
+    ("top", "spare_power", "top spare xor2 off the VDD net"),
+    ("top", "spare_clock", "top spare flop clocked from its tie net"),
+    ("top", "spare_open", "top spare buffer driving out_valid"),
+    ("top", "spare_overlap", "top buffer over a spare inverter"),
 ]
 
 
