@@ -130,6 +130,7 @@ include checks/checks.mk
 -include timing_flat/flat.mk
 include tests/proofs.mk
 include ci.mk
+include eco/metal_eco.mk
 
 # ============================================================================
 # Sign-off

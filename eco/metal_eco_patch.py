@@ -1,0 +1,522 @@
+# =============================================================================
+# metal_eco_patch.py : new logic of a changed netlist, for spare cells
+# =============================================================================
+
+# Usage:
+#   python3 eco/metal_eco_patch.py compare --old SYNTH.v --new SYNTH.v --layout FINAL.v
+#       --platform DIR [--blocks "BLOCK_SYNTH.v ..."] --out DIR
+#   python3 eco/metal_eco_patch.py emit --out DIR --mapped PATCH_SYNTH.v --platform DIR --cells "MASTER ..."
+#
+# compare writes patch.sv (the new gates as a module of plain logic),
+# compare.json and compare.rpt. emit reads the module mapped onto the spare
+# masters and writes patch.tcl for the layout script.
+
+import argparse
+import glob
+import gzip
+import hashlib
+import json
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cones import constant, read_netlist  # noqa: E402
+
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+def fail(message):
+    sys.exit(f"metal_eco: {message}")
+
+
+def plain(name):
+    return re.sub(r"\$.*$", "", name)
+
+
+# -----------------------------------------------------------------------------
+# Liberty
+# -----------------------------------------------------------------------------
+
+def read_liberty(platform):
+    """Pins of each kit cell by its name without the flavour: direction and function."""
+    cells = {}
+    files = sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*"))
+    files = [name for name in files if "FAKE" not in name]
+    if not files:
+        fail(f"no Liberty files in {platform}/lib/NLDM")
+    for file_name in files:
+        opener = gzip.open if file_name.endswith(".gz") else open
+        with opener(file_name, "rt") as handle:
+            text = handle.read()
+        starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bcell\s*\(\s*(\w+)\s*\)", text)]
+        for index, (start, name) in enumerate(starts):
+            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+            body = text[start:end]
+            pins = {}
+            pin_starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bpin\s*\(\s*(\w+)\s*\)", body)]
+            for pin_index, (pin_start, pin) in enumerate(pin_starts):
+                pin_end = pin_starts[pin_index + 1][0] if pin_index + 1 < len(pin_starts) else len(body)
+                pin_body = body[pin_start:pin_end]
+                direction = re.search(r"\bdirection\s*:\s*(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                pins[pin] = (direction.group(1) if direction else "input",
+                             function.group(1) if function else None)
+            cells[VT_SUFFIX.sub("", name)] = {
+                "pins": pins,
+                "sequential": bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell)\b", body)),
+            }
+    return cells
+
+
+def verilog_function(function, nets):
+    """A Liberty function as a Verilog expression of the given pin nets."""
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"\b([A-Z]\w*)\b", lambda match: nets[match.group(1)], expression)
+
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# Nets are compared by their values over random words given to the leaves
+# (registers by name, ports, macro pins and constants). Equal values are
+# taken as equal logic, and sign-off's equivalence check proves the result.
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+functions = {}
+
+
+def leaf_value(key):
+    if key[0] == "const":
+        return MASK if key[1] == "1" else 0
+    digest = hashlib.sha256(repr(key).encode()).digest()
+    return random.Random(digest).getrandbits(WIDTH)
+
+
+def compiled(function):
+    if function not in functions:
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"\b([A-Z]\w*)\b", r"pins['\1']", expression)
+        functions[function] = eval("lambda pins: " + expression)
+    return functions[function]
+
+
+class Design:
+    """A synthesized netlist with the kind and value of every net."""
+
+    def __init__(self, file_name, liberty, blocks):
+        self.netlist = read_netlist(file_name, allow_assign=True)
+        if self.netlist["assigns"]:
+            fail(f"{file_name} holds assign statements")
+        self.liberty = liberty
+        self.blocks = blocks
+        self.cells = self.netlist["cells"]
+        self.inputs = self.netlist["inputs"]
+        self.outputs = self.netlist["outputs"]
+        self.driver = {}
+        self.registers = {}
+        self.macros = {}
+        for name, (master, pins) in self.cells.items():
+            kind = self.kind(master)
+            if kind == "register":
+                self.registers[plain(name)] = name
+            elif kind in ("macro", "block"):
+                self.macros[name] = master
+            for pin, net in pins.items():
+                if self.direction(master, pin) == "output":
+                    self.driver[net] = (name, pin)
+        self.values = {}
+
+    def kind(self, master):
+        base = VT_SUFFIX.sub("", master)
+        if master in self.blocks:
+            return "block"
+        if master.startswith("fakeregfile"):
+            return "macro"
+        if base.startswith("TIEHI") or base.startswith("TIELO"):
+            return "tie"
+        if base.startswith("ICG"):
+            return "clock_gate"
+        cell = self.liberty.get(base)
+        if cell is None:
+            fail(f"no Liberty view of {master}")
+        return "register" if cell["sequential"] else "gate"
+
+    def direction(self, master, pin):
+        if master in self.blocks:
+            return "output" if re.sub(r"\[\d+\]$", "", pin) in self.blocks[master] else "input"
+        if master.startswith("fakeregfile"):
+            return "output" if pin.startswith("rdata_out") else "input"
+        cell = self.liberty.get(VT_SUFFIX.sub("", master))
+        if cell is None or pin not in cell["pins"]:
+            fail(f"no pin {pin} on {master}")
+        return cell["pins"][pin][0]
+
+    def function(self, master, pin):
+        return self.liberty[VT_SUFFIX.sub("", master)]["pins"][pin][1]
+
+    def input_pins(self, master, pins):
+        return sorted(pin for pin in pins if self.direction(master, pin) == "input")
+
+    def leaf(self, net):
+        """What a net that ends a walk is, or None for a gate or clock gate output."""
+        value = constant(net)
+        if value is not None:
+            return ("const", value)
+        if net in self.inputs:
+            return ("port", net)
+        if net not in self.driver:
+            fail(f"nothing drives {net}")
+        cell, pin = self.driver[net]
+        master = self.cells[cell][0]
+        kind = self.kind(master)
+        if kind == "register":
+            return ("reg", plain(cell), pin)
+        if kind in ("macro", "block"):
+            return ("pin", cell, pin)
+        if kind == "tie":
+            return ("const", "1" if VT_SUFFIX.sub("", master).startswith("TIEHI") else "0")
+        return None
+
+    def value(self, net):
+        """The net's values over the random words of its leaves."""
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf(top)
+            if leaf is not None:
+                self.values[top] = leaf_value(leaf)
+                stack.pop()
+                continue
+            cell, pin = self.driver[top]
+            master, pins = self.cells[cell]
+            inputs = self.input_pins(master, pins)
+            missing = [pins[name] for name in inputs if pins[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            if self.kind(master) == "clock_gate":
+                # A gated clock is known by its enable and its clock
+                key = ("clock_gate",) + tuple(self.values[pins[name]] for name in inputs)
+                self.values[top] = leaf_value(key)
+            else:
+                function = compiled(self.function(master, pin))
+                self.values[top] = function({name: self.values[pins[name]] for name in inputs}) & MASK
+            stack.pop()
+        return self.values[net]
+
+
+def block_outputs(files):
+    blocks = {}
+    for file_name in files:
+        netlist = read_netlist(file_name)
+        blocks[netlist["name"]] = {re.sub(r"\[\d+\]$", "", name) for name in netlist["outputs"]}
+    return blocks
+
+
+def layout_instances(file_name):
+    names = set()
+    pattern = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    with open(file_name) as handle:
+        for match in pattern.finditer(handle.read()):
+            name = match.group(1)
+            names.add(name[1:] if name.startswith("\\") else name)
+    return names
+
+
+# -----------------------------------------------------------------------------
+# Comparison
+# -----------------------------------------------------------------------------
+
+def compare(arguments):
+    liberty = read_liberty(arguments.platform)
+    blocks = block_outputs(arguments.blocks.split())
+    old = Design(arguments.old, liberty, blocks)
+    new = Design(arguments.new, liberty, blocks)
+    placed = layout_instances(arguments.layout)
+
+    # Every net of the old logic by its value: leaves first, then the
+    # outputs of gates that layout kept
+    existing = {0: ("const", "0"), MASK: ("const", "1")}
+    for net, (cell, pin) in old.driver.items():
+        leaf = old.leaf(net)
+        if leaf is not None and leaf[0] != "const":
+            item = ("pin", old.registers[leaf[1]], leaf[2]) if leaf[0] == "reg" else leaf
+            existing.setdefault(old.value(net), item)
+    for net in old.inputs:
+        existing.setdefault(old.value(net), ("port", net))
+    for net, (cell, pin) in old.driver.items():
+        if old.kind(old.cells[cell][0]) in ("gate", "clock_gate") and cell in placed:
+            existing.setdefault(old.value(net), ("pin", cell, pin))
+
+    new_registers = sorted(set(new.registers) - set(old.registers))
+    removed = sorted(set(old.registers) - set(new.registers))
+    for name in set(new.registers) & set(old.registers):
+        if old.registers[name] not in placed:
+            fail(f"register {old.registers[name]} is not in the layout")
+
+    # Pins whose logic changed: register inputs, macro and block inputs,
+    # output ports
+    targets = []
+    for name in sorted(set(new.registers) & set(old.registers)):
+        new_master, new_pins = new.cells[new.registers[name]]
+        old_master, old_pins = old.cells[old.registers[name]]
+        for pin in new.input_pins(new_master, new_pins):
+            if pin not in old_pins:
+                fail(f"register {name} gained pin {pin}")
+            if new.value(new_pins[pin]) != old.value(old_pins[pin]):
+                if pin != "D":
+                    fail(f"the {pin} pin of register {name} changed, which spare cells cannot follow")
+                targets.append(("register", old.registers[name], pin, new_pins[pin]))
+    for name in sorted(set(new.macros) | set(old.macros)):
+        if name not in new.macros or name not in old.macros:
+            fail(f"macro {name} is added or removed")
+        new_master, new_pins = new.cells[name]
+        old_master, old_pins = old.cells[name]
+        for pin in new.input_pins(new_master, new_pins):
+            if new.value(new_pins[pin]) != old.value(old_pins[pin]):
+                targets.append(("macro", name, pin, new_pins[pin]))
+    for port in sorted(new.outputs):
+        if port not in old.outputs:
+            fail(f"output {port} is new")
+        if new.value(port) != old.value(port):
+            targets.append(("port", port, "", port))
+
+    # Clocks of the new registers, and no new clock gate
+    for name, (master, pins) in new.cells.items():
+        if new.kind(master) == "clock_gate" and new.value(pins["GCLK"]) not in existing:
+            fail(f"clock gate {name} has no like in the old netlist")
+    clocks = {}
+    for name in new_registers:
+        master, pins = new.cells[new.registers[name]]
+        clock = pins.get("CLK")
+        if clock in new.inputs:
+            clocks[name] = ["port", clock]
+        elif clock in new.driver and new.kind(new.cells[new.driver[clock][0]][0]) == "clock_gate":
+            clocks[name] = ["clock_gate", existing[new.value(clock)][1]]
+        else:
+            fail(f"register {name} is clocked by {clock}, neither a port nor a clock gate")
+
+    # New gates, walked from each changed pin and each new register's D
+    patch_inputs = {}
+    gates = {}
+    lines = []
+
+    def source(net):
+        if net in gates:
+            return ("gate", gates[net])
+        leaf = new.leaf(net)
+        if leaf is not None:
+            kind = leaf[0]
+            if kind == "reg":
+                if leaf[1] in new_registers:
+                    if leaf[2] != "QN":
+                        return None
+                    return ("new_register", leaf[1])
+                return ("pin", old.registers[leaf[1]], leaf[2])
+            if kind == "pin":
+                return leaf
+            return leaf
+        return existing.get(new.value(net))
+
+    def input_name(item):
+        if item[0] == "const":
+            return f"1'b{item[1]}"
+        if item not in patch_inputs:
+            patch_inputs[item] = f"p_{len(patch_inputs)}"
+        return patch_inputs[item]
+
+    def walk(start):
+        order = []
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in gates or source(net) is not None:
+                continue
+            if net in new.inputs or net not in new.driver:
+                fail(f"net {net} has no source")
+            cell, pin = new.driver[net]
+            master, pins = new.cells[cell]
+            if new.kind(master) == "register":
+                # A new register read at Q is its spare's QN inverted
+                gates[net] = f"w_{len(gates)}"
+                order.append((net, None, None))
+                continue
+            if new.kind(master) != "gate":
+                fail(f"{cell} ({master}) cannot be built from spare cells")
+            gates[net] = f"w_{len(gates)}"
+            order.append((net, cell, pin))
+            for name in new.input_pins(master, pins):
+                stack.append(pins[name])
+        for net, cell, pin in order:
+            if cell is None:
+                register = plain(new.driver[net][0])
+                lines.append(f"  assign {gates[net]} = ~{input_name(('new_register', register))};")
+                continue
+            master, pins = new.cells[cell]
+            names = {}
+            for name in new.input_pins(master, pins):
+                item = source(pins[name])
+                names[name] = gates[pins[name]] if item is None or item[0] == "gate" else input_name(item)
+            lines.append(f"  assign {gates[net]} = {verilog_function(new.function(master, pin), names)};"
+                         f"  // {cell} {master}")
+
+    outputs = {}
+
+    def drive(net):
+        walk(net)
+        item = source(net)
+        if item is None or item[0] == "gate":
+            name = f"o_{len(outputs)}"
+            outputs[name] = gates[net]
+            return ["patch", name]
+        if item[0] == "const":
+            return ["const", item[1]]
+        return [item[0]] + list(item[1:])
+
+    result_targets = []
+    for kind, inst, pin, net in targets:
+        result_targets.append({"kind": kind, "inst": inst, "pin": pin, "source": drive(net)})
+    result_registers = []
+    for name in new_registers:
+        full = new.registers[name]
+        master, pins = new.cells[full]
+        result_registers.append({"name": name, "cell": full, "master": master,
+                                 "clock": clocks[name], "d": drive(pins["D"])})
+
+    # Order the gate assignments so that each wire is declared before use
+    with open(os.path.join(arguments.out, "patch.sv"), "w") as out:
+        ports = [name for name in patch_inputs.values()] + list(outputs)
+        out.write(f"// Written by eco/metal_eco_patch.py from {arguments.new}\n")
+        out.write(f"module metal_eco_patch ({', '.join(ports)});\n")
+        for name in patch_inputs.values():
+            out.write(f"  input {name};\n")
+        for name in outputs:
+            out.write(f"  output {name};\n")
+        for wire in gates.values():
+            out.write(f"  wire {wire};\n")
+        out.write("\n".join(lines) + "\n")
+        for name, wire in outputs.items():
+            out.write(f"  assign {name} = {wire};\n")
+        out.write("endmodule\n")
+
+    data = {
+        "old": arguments.old,
+        "new": arguments.new,
+        "inputs": {name: list(item) for item, name in patch_inputs.items()},
+        "outputs": sorted(outputs),
+        "targets": result_targets,
+        "registers": result_registers,
+        "removed": [old.registers[name] for name in removed],
+        "new_gates": len(lines),
+    }
+    with open(os.path.join(arguments.out, "compare.json"), "w") as out:
+        json.dump(data, out, indent=1)
+
+    with open(os.path.join(arguments.out, "compare.rpt"), "w") as out:
+        out.write(f"{'changed pins':<20} {len(result_targets):6d}\n")
+        out.write(f"{'new registers':<20} {len(result_registers):6d}\n")
+        out.write(f"{'removed registers':<20} {len(removed):6d}\n")
+        out.write(f"{'new gates':<20} {len(lines):6d}\n")
+        out.write(f"{'patch inputs':<20} {len(patch_inputs):6d}\n")
+        for target in result_targets:
+            out.write(f"changed  {target['kind']:<8} {target['inst']} {target['pin']} <- {' '.join(target['source'])}\n")
+        for register in result_registers:
+            out.write(f"new      register {register['cell']} clock {' '.join(register['clock'])}"
+                      f" D <- {' '.join(register['d'])}\n")
+        for name in removed:
+            out.write(f"removed  register {old.registers[name]}\n")
+    with open(os.path.join(arguments.out, "compare.rpt")) as handle:
+        print(handle.read(), end="")
+
+
+# -----------------------------------------------------------------------------
+# Mapped patch
+# -----------------------------------------------------------------------------
+
+def tcl_list(items):
+    return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
+
+
+def emit(arguments):
+    liberty = read_liberty(arguments.platform)
+    allowed = set(arguments.cells.split())
+    with open(os.path.join(arguments.out, "compare.json")) as handle:
+        data = json.load(handle)
+    netlist = read_netlist(arguments.mapped, allow_assign=True)
+
+    # Nets of the mapped module: its inputs, constants, and the outputs of
+    # its cells; an output that synthesis joined to another net is an alias
+    def resolve(net, depth=0):
+        if depth > 100:
+            fail(f"assign loop at {net}")
+        if net in netlist["assigns"]:
+            return resolve(netlist["assigns"][net], depth + 1)
+        value = constant(net)
+        if value is not None:
+            return f"const {value}"
+        return net
+
+    cells = []
+    for name, (master, pins) in sorted(netlist["cells"].items()):
+        if master not in allowed:
+            fail(f"the mapped patch holds {master}, which is no spare master")
+        base = VT_SUFFIX.sub("", master)
+        entries = []
+        for pin, net in sorted(pins.items()):
+            direction = liberty[base]["pins"][pin][0]
+            entries.append(f"{pin} {direction} {{{resolve(net)}}}")
+        cells.append(f"  {{{name}}} {master} {{{' '.join('{' + entry + '}' for entry in entries)}}}")
+
+    def source_words(item):
+        if item[0] == "patch":
+            return f"net {{{resolve(item[1])}}}"
+        return " ".join("{" + str(word) + "}" for word in item)
+
+    with open(os.path.join(arguments.out, "patch.tcl"), "w") as out:
+        out.write(f"# Written by eco/metal_eco_patch.py from {arguments.mapped}\n\n")
+        out.write("set patch_inputs {\n")
+        for name, item in sorted(data["inputs"].items()):
+            out.write(f"  {name} {tcl_list(item)}\n")
+        out.write("}\n\nset patch_cells {\n")
+        out.write("\n".join(cells) + "\n}\n\nset patch_targets {\n")
+        for target in data["targets"]:
+            out.write(f"  {target['kind']} {{{target['inst']}}} {{{target['pin']}}} {{{source_words(target['source'])}}}\n")
+        out.write("}\n\nset patch_registers {\n")
+        for register in data["registers"]:
+            out.write(f"  {{{register['name']}}} {tcl_list(register['clock'])} {{{source_words(register['d'])}}}\n")
+        out.write("}\n\nset patch_removed {\n")
+        for name in data["removed"]:
+            out.write(f"  {{{name}}}\n")
+        out.write("}\n")
+    kinds = {}
+    for name, (master, pins) in netlist["cells"].items():
+        kinds[master] = kinds.get(master, 0) + 1
+    print("metal_eco: mapped patch " + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["compare", "emit"])
+    parser.add_argument("--old")
+    parser.add_argument("--new")
+    parser.add_argument("--layout")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--blocks", default="")
+    parser.add_argument("--mapped")
+    parser.add_argument("--cells", default="")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    if arguments.step == "compare":
+        compare(arguments)
+    else:
+        emit(arguments)
+
+
+if __name__ == "__main__":
+    main()

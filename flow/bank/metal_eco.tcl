@@ -1,0 +1,8 @@
+# =============================================================================
+# metal_eco.tcl : metal-only ECO of the routed bank on spare cells
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. .. eco metal_eco.tcl]
+
+eco_write lsw_bank_metal_eco
