@@ -26,6 +26,8 @@ Pin layers                   Bank M3 and M5, egress M3, M5, M7 Design review, fi
 Scan chains, bank            4, at most 1,300 flip-flops each  Interface, section 2.1
 Scan chains, top             8, at most 1,300 flip-flops each  Interface, section 2.1
 Synchronizer first stages    On no chain, at no chain end      Requirements
+Spare groups                 At least one, all complete        Layout settings
+Spare group position         Search distance plus group width  Layout settings
 Signal layers                Bank M6, top M7 at most           Requirements, sign-off limits
 Supply layers                Bank M6 at most, top M8 and M9    Requirements, sign-off limits
 Top outline                  Width over height 1.4 to 1.6      Requirements (about 3:2)
@@ -117,9 +119,47 @@ leaves 2 % above the balanced bank chain. Every scan flip-flop must lie
 on a chain, and every other flip-flop must match the settings' exclusion
 (``*stage1*``). No chain may hold or end on a register named
 ``*stage1*``. Every SE pin must be driven from ``scan_en`` through
-buffers or pairs of inverters.
+buffers or pairs of inverters. Spare flip-flops (the settings'
+``spare_pattern``) are left out of the chain and enable counts, and
+their number is printed beside them.
 
-2.5 Layers
+2.5 Spare groups
+----------------
+
+A spare group is named ``spare_c<CC>r<RR>_<kind>_<k>`` after its grid
+column and row, counted from 0 at the core's lower left, with a tie-low
+cell ``spare_c<CC>r<RR>_tielo`` that drives the net
+``spare_c<CC>r<RR>_lo`` and a tie-high cell ``spare_c<CC>r<RR>_tiehi``.
+The kinds, masters and counts are the settings' ``spare_group``. The
+items below are judged at both levels.
+
+=============== ==============================================================
+Item            Holds when
+=============== ==============================================================
+spare_groups    At least one group, each with every kind, count and master,
+                and no other cell named by the pattern
+spare_tied      Every input but the flip-flop's clock on the group's tie-low
+                net, which its own tie-low cell alone drives and which
+                reaches no other cell and no port
+spare_clock     Every spare flip-flop's clock on a net driven from a clock
+                port (``clk``, and ``ring_clk`` at the top) through buffers,
+                inverters or clock gates, not on the tie net
+spare_powered   Every supply pin on ``VDD`` or ``VSS`` as its use
+spare_grid      Every cell within the settings' ``spare_search`` plus the
+                group's width of its grid point, in x and in y
+spare_placement Fixed, and clear of macros, their halos, placement blockages
+                and other cells
+spare_open      Every output open but the tie-low cell's
+=============== ==============================================================
+
+The grid point of column c and row r is the core's lower left plus
+(c + 0.5) and (r + 0.5) times the settings' ``spare_pitch``, and a group
+named beyond the grid that the pitch fits into the core fails. The
+position limit is looser than the flow's own, which keeps each group's
+centre within the search distance, so that a group moved to the next
+free row still passes.
+
+2.6 Layers
 ----------
 
 The highest signal layer is taken over the settings' signal, clock and
@@ -129,7 +169,7 @@ of the DEF are held to the supply limit of the same table, and the top
 must have straps on both of its supply layers. Before routing, the
 signal item covers the settings and the pins only.
 
-2.6 Top outline and channels
+2.7 Top outline and channels
 ----------------------------
 
 The top's die width over its height must lie within the range of
@@ -217,6 +257,14 @@ Top register file unmirrored   Orientation and keep-out fail
 ring_data on the east edge     Pin edge fails
 out_valid on M4                Egress pin layer fails
 Top with no M8 straps          Supply mesh fails
+Bank group without its xor2    Spare groups fails
+Spare nand2 input on scan_en   Spare ties fail
+Group named a column west      Spare grid fails
+Group in the node store halo   Spare placement and halo fail
+Spare xor2 off the VDD net     Spare supply fails
+Spare flip-flop on its tie net Spare clock fails
+Spare buffer driving out_valid Spare outputs fail
+Buffer over a spare inverter   Spare placement fails
 Missing layout                 The run fails
 Good bank layout, Vt check     Pass
 Netlists at 20 % and 30 % SLVT Pass, and fail
