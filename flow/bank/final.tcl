@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common/spares.tcl
 
 load_stage 8_eco $::env(LAYOUT_DIR)
 filler_placement $fill_cells
@@ -12,6 +13,7 @@ check_placement
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 report_area lsw_bank
+report_spare_groups lsw_bank
 write_db      $results_dir/$design_top.odb
 write_def     $results_dir/$design_top.def
 write_verilog $results_dir/$design_top.v

@@ -17,7 +17,7 @@ stitch_scan_chains $scan_chain_count $scan_chain_first
 # Spares come after the stitch, which leaves them out of the chains, and
 # stay where they are placed from here on.
 place_spare_groups
-report_spare_groups
+report_spare_groups 3_global_place
 
 # The stitch and the spares add cells after the grid has connected every
 # cell

@@ -155,7 +155,6 @@ proc place_spare_groups {} {
   set grid_rows [expr {($core_y1 - $core_y0) / $pitch_y}]
   set placed {}
   set skipped {}
-  set ::spare_report {}
   for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
     for {set column 0} {$column < $columns} {incr column} {
       set grid_x [expr {$core_x0 + round(($column + 0.5) * $pitch_x)}]
@@ -253,11 +252,11 @@ proc place_spare_groups {} {
         }
       }
       $tie_net setDoNotTouch 1
-      lappend ::spare_report [list $name [expr {double($grid_x) / $dbu}] [expr {double($grid_y) / $dbu}] \
-        [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {double($middle) / $dbu}] [expr {$distance / $dbu}]]
     }
   }
-  set ::spare_skipped $skipped
+  if {[llength $skipped] > 0} {
+    puts "spares: no free span near grid points $skipped"
+  }
 }
 
 # Root clock port net of the register nearest a spare flop
@@ -302,61 +301,81 @@ proc spare_nearest_clock {block inst} {
 # Report
 # -----------------------------------------------------------------------------
 
-# Groups, their grid points and offsets, and the largest distance from a
-# standard cell to the nearest group centre
-proc report_spare_groups {} {
-  global report_dir spare_group
+# Groups found by name, their grid points and offsets, and the largest
+# distance from a standard cell to the nearest group centre
+proc report_spare_groups {stage} {
+  global report_dir spare_pattern spare_pitch
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set centres {}
-  foreach entry $::spare_report {
-    lassign $entry name gx gy x y offset
-    lappend centres [list $gx $gy]
-  }
+  lassign [spare_db_box [$block getCoreArea]] core_x0 core_y0
+  lassign $spare_pitch pitch_x pitch_y
 
+  set boxes [dict create]
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![string match $spare_pattern [$inst getName]]} {
+      continue
     }
+    set group [lindex [split [$inst getName] _] 1]
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lassign [spare_db_box [$inst getBBox]] x0 y0 x1 y1
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] bx0 by0 bx1 by1
+      set x0 [expr {min($x0, $bx0)}]
+      set y0 [expr {min($y0, $by0)}]
+      set x1 [expr {max($x1, $bx1)}]
+      set y1 [expr {max($y1, $by1)}]
+    }
+    dict set boxes $group [list $x0 $y0 $x1 $y1]
+  }
+
+  set groups {}
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    regexp {c(\d+)r(\d+)} $group -> column row
+    set grid_x [expr {double($core_x0) / $dbu + ([scan $column %d] + 0.5) * $pitch_x}]
+    set grid_y [expr {double($core_y0) / $dbu + ([scan $row %d] + 0.5) * $pitch_y}]
+    set centre_x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set centre_y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    lappend groups [list $group $grid_x $grid_y $centre_x $centre_y \
+      [expr {hypot($centre_x - $grid_x, $centre_y - $grid_y)}]]
   }
 
   set farthest 0.0
   set farthest_cell ""
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match $spare_pattern [$inst getName]]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
+    lassign [spare_db_box [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
     set nearest ""
-    foreach entry $::spare_report {
-      lassign $entry name gx gy sx sy
-      set distance [expr {hypot($sx - $x, $sy - $y)}]
+    foreach entry $groups {
+      lassign $entry group grid_x grid_y centre_x centre_y
+      set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
       }
     }
     if {$nearest ne "" && $nearest > $farthest} {
       set farthest $nearest
-      set farthest_cell [$inst getName]
+      set farthest_cell [format "%s at %.1f %.1f" [$inst getName] $x $y]
     }
   }
 
-  set out [open $report_dir/spares.rpt w]
-  puts $out [format "%-10s %6d" groups [llength $::spare_report]]
+  set out [open $report_dir/$stage.spares.rpt w]
+  puts $out [format "%-10s %6d" groups [llength $groups]]
   puts $out [format "%-10s %6.1f um2" area $area]
   puts $out [format "%-10s %6.1f um (%s)" farthest $farthest $farthest_cell]
-  puts $out [format "%-10s %6d %s" skipped [llength $::spare_skipped] $::spare_skipped]
   puts $out [format "%-8s %8s %8s %8s %8s %7s" group grid_x grid_y centre_x centre_y offset]
-  foreach entry $::spare_report {
+  foreach entry [lsort -index 0 $groups] {
     puts $out [format "%-8s %8.2f %8.2f %8.2f %8.2f %7.2f" {*}$entry]
   }
   close $out
-  set in [open $report_dir/spares.rpt]
+  set in [open $report_dir/$stage.spares.rpt]
   puts [read $in]
   close $in
 }
