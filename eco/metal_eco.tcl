@@ -157,7 +157,8 @@ set pin_places [dict create]
 proc layout_source {item} {
   set block [ord::get_db_block]
   switch [lindex $item 0] {
-    pin {
+    pin -
+    net_on {
       lassign $item kind inst_name pin
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
@@ -169,7 +170,8 @@ proc layout_source {item} {
       }
       return [list $iterm [term_place $iterm]]
     }
-    port {
+    port -
+    port_net {
       set bterm [$block findBTerm [lindex $item 1]]
       if {$bterm eq "NULL"} {
         metal_eco_error "no port [lindex $item 1]"

@@ -236,6 +236,7 @@ def layout_instances(file_name):
 def compare(arguments):
     liberty = read_liberty(arguments.platform)
     blocks = block_outputs(arguments.blocks.split())
+    os.makedirs(arguments.out, exist_ok=True)
     old = Design(arguments.old, liberty, blocks)
     new = Design(arguments.new, liberty, blocks)
     placed = layout_instances(arguments.layout)
@@ -302,27 +303,66 @@ def compare(arguments):
         else:
             fail(f"register {name} is clocked by {clock}, neither a port nor a clock gate")
 
-    # New gates, walked from each changed pin and each new register's D
+    # New gates, walked from each changed pin and each new register's D. A
+    # walk may hold one port at a constant (a cofactor), whose gates are
+    # then kept apart from the others.
     patch_inputs = {}
     gates = {}
     lines = []
 
-    def source(net):
-        if net in gates:
-            return ("gate", gates[net])
+    class Cofactor:
+        def __init__(self, held):
+            self.held = held
+            self.key = tuple(sorted(held.items()))
+            self.values = {}
+
+        def value(self, net):
+            if not self.held:
+                return new.value(net)
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in self.values:
+                    stack.pop()
+                    continue
+                if top in self.held:
+                    self.values[top] = MASK if self.held[top] == "1" else 0
+                    stack.pop()
+                    continue
+                leaf = new.leaf(top)
+                if leaf is not None or new.kind(new.cells[new.driver[top][0]][0]) == "clock_gate":
+                    self.values[top] = new.value(top)
+                    stack.pop()
+                    continue
+                cell, pin = new.driver[top]
+                master, pins = new.cells[cell]
+                inputs = new.input_pins(master, pins)
+                missing = [pins[name] for name in inputs if pins[name] not in self.values]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                function = compiled(new.function(master, pin))
+                self.values[top] = function({name: self.values[pins[name]] for name in inputs}) & MASK
+                stack.pop()
+            return self.values[net]
+
+    plain_walk = Cofactor({})
+
+    def source(net, cofactor=plain_walk):
+        if (cofactor.key, net) in gates:
+            return ("gate", gates[(cofactor.key, net)])
+        if net in cofactor.held:
+            return ("const", cofactor.held[net])
         leaf = new.leaf(net)
         if leaf is not None:
-            kind = leaf[0]
-            if kind == "reg":
+            if leaf[0] == "reg":
                 if leaf[1] in new_registers:
                     if leaf[2] != "QN":
                         return None
                     return ("new_register", leaf[1])
                 return ("pin", old.registers[leaf[1]], leaf[2])
-            if kind == "pin":
-                return leaf
             return leaf
-        return existing.get(new.value(net))
+        return existing.get(cofactor.value(net))
 
     def input_name(item):
         if item[0] == "const":
@@ -331,12 +371,16 @@ def compare(arguments):
             patch_inputs[item] = f"p_{len(patch_inputs)}"
         return patch_inputs[item]
 
-    def walk(start):
+    def new_wire(key):
+        gates[key] = f"w_{len(gates)}"
+        return gates[key]
+
+    def walk(start, cofactor=plain_walk):
         order = []
         stack = [start]
         while stack:
             net = stack.pop()
-            if net in gates or source(net) is not None:
+            if source(net, cofactor) is not None:
                 continue
             if net in new.inputs or net not in new.driver:
                 fail(f"net {net} has no source")
@@ -344,44 +388,109 @@ def compare(arguments):
             master, pins = new.cells[cell]
             if new.kind(master) == "register":
                 # A new register read at Q is its spare's QN inverted
-                gates[net] = f"w_{len(gates)}"
+                new_wire((cofactor.key, net))
                 order.append((net, None, None))
                 continue
             if new.kind(master) != "gate":
                 fail(f"{cell} ({master}) cannot be built from spare cells")
-            gates[net] = f"w_{len(gates)}"
+            new_wire((cofactor.key, net))
             order.append((net, cell, pin))
             for name in new.input_pins(master, pins):
                 stack.append(pins[name])
         for net, cell, pin in order:
+            wire = gates[(cofactor.key, net)]
             if cell is None:
                 register = plain(new.driver[net][0])
-                lines.append(f"  assign {gates[net]} = ~{input_name(('new_register', register))};")
+                lines.append(f"  assign {wire} = ~{input_name(('new_register', register))};")
                 continue
             master, pins = new.cells[cell]
             names = {}
             for name in new.input_pins(master, pins):
-                item = source(pins[name])
-                names[name] = gates[pins[name]] if item is None or item[0] == "gate" else input_name(item)
-            lines.append(f"  assign {gates[net]} = {verilog_function(new.function(master, pin), names)};"
+                item = source(pins[name], cofactor)
+                names[name] = item[1] if item[0] == "gate" else input_name(item)
+            lines.append(f"  assign {wire} = {verilog_function(new.function(master, pin), names)};"
                          f"  // {cell} {master}")
+
+    def operand(net, cofactor=plain_walk):
+        walk(net, cofactor)
+        item = source(net, cofactor)
+        return item[1] if item[0] == "gate" else input_name(item)
 
     outputs = {}
 
     def drive(net):
         walk(net)
         item = source(net)
-        if item is None or item[0] == "gate":
+        if item[0] == "gate":
             name = f"o_{len(outputs)}"
-            outputs[name] = gates[net]
+            outputs[name] = item[1]
             return ["patch", name]
         if item[0] == "const":
             return ["const", item[1]]
         return [item[0]] + list(item[1:])
 
+    def ports_in_cone(net):
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            if top in new.inputs:
+                found.add(top)
+                continue
+            if new.leaf(top) is not None:
+                continue
+            master, pins = new.cells[new.driver[top][0]]
+            if new.kind(master) == "gate":
+                stack.extend(pins[name] for name in new.input_pins(master, pins))
+        return sorted(found)
+
+    # Where the old pin's logic stays right but for a term whose only late
+    # input is one port, the pin takes the old net joined to that term, so
+    # that the port's path keeps its placed logic and gains one gate. The
+    # term is the new logic at either value of the port, gated by it, or
+    # taken over both values.
+    def joined(kind, inst, pin, net, old_net):
+        want = new.value(net)
+        have = old.value(old_net)
+        for port in ports_in_cone(net):
+            low = Cofactor({port: "0"})
+            high = Cofactor({port: "1"})
+            low_value = low.value(net)
+            high_value = high.value(net)
+            port_value = new.value(port)
+            forms = (
+                ("|", high_value & low_value, lambda: f"{operand(net, low)} & {operand(net, high)}"),
+                ("|", port_value & high_value, lambda: f"{input_name(('port', port))} & {operand(net, high)}"),
+                ("|", ~port_value & low_value, lambda: f"~{input_name(('port', port))} & {operand(net, low)}"),
+                ("&", high_value | low_value, lambda: f"{operand(net, low)} | {operand(net, high)}"),
+                ("&", ~port_value | high_value, lambda: f"~{input_name(('port', port))} | {operand(net, high)}"),
+                ("&", port_value | low_value, lambda: f"{input_name(('port', port))} | {operand(net, low)}"),
+            )
+            for operator, term, text in forms:
+                result = (have | term if operator == "|" else have & term) & MASK
+                if result != want:
+                    continue
+                old_input = input_name(("net_on", inst, pin) if kind != "port" else ("port_net", inst))
+                wire = new_wire(("joined", inst, pin))
+                lines.append(f"  assign {wire} = {old_input} {operator} ({text()});  // {inst} {pin}, {port}")
+                name = f"o_{len(outputs)}"
+                outputs[name] = wire
+                return ["patch", name]
+        return None
+
     result_targets = []
     for kind, inst, pin, net in targets:
-        result_targets.append({"kind": kind, "inst": inst, "pin": pin, "source": drive(net)})
+        if kind == "port":
+            old_net = inst
+        else:
+            old_net = old.cells[inst][1][pin]
+        joined_source = joined(kind, inst, pin, net, old_net)
+        result_targets.append({"kind": kind, "inst": inst, "pin": pin,
+                               "source": joined_source or drive(net)})
     result_registers = []
     for name in new_registers:
         full = new.registers[name]
