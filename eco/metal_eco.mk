@@ -8,7 +8,7 @@
 # they stand and never named as prerequisites, whose rules would start
 # synthesis or layout of the release again.
 METAL_ECO_CASE ?=
-METAL_ECO_DIR  := build/metal_eco
+METAL_ECO_DIR  ?= build/metal_eco
 
 # Masters of the spare groups that the patch logic is mapped onto
 METAL_ECO_CELLS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \

@@ -373,6 +373,13 @@ if {[dict size $short] > 0} {
   metal_eco_error "too few spares within reach, nothing written: [join $lines {; }]"
 }
 
+# A register moved to another clock or clock gate would need a clock net
+# rerouted under dont_touch spares and gates, which this stage does not do
+if {[info exists patch_clock_changes] && [llength $patch_clock_changes] > 0} {
+  metal_eco_error "clock pins changed on [llength $patch_clock_changes] registers, nothing written:\
+    [lrange $patch_clock_changes 0 4]"
+}
+
 # -----------------------------------------------------------------------------
 # Patch nets
 # -----------------------------------------------------------------------------

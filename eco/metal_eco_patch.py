@@ -83,7 +83,12 @@ def verilog_function(function, nets):
 # Nets are compared by their values over random words given to the leaves
 # (registers by name, ports, macro pins and constants). Equal values are
 # taken as equal logic, and sign-off's equivalence check proves the result.
-WIDTH = 8192
+# The words come in blocks of ones made rare or common, so that a wide AND
+# or OR of leaves (a counter at its limit, a delayed reset) takes both
+# values somewhere.
+BLOCK = 1024
+BIASES = (0, 1, -1, 2, -2, 3, -3, 0)
+WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
 functions = {}
 
@@ -92,7 +97,15 @@ def leaf_value(key):
     if key[0] == "const":
         return MASK if key[1] == "1" else 0
     digest = hashlib.sha256(repr(key).encode()).digest()
-    return random.Random(digest).getrandbits(WIDTH)
+    generator = random.Random(digest)
+    value = 0
+    for index, bias in enumerate(BIASES):
+        word = generator.getrandbits(BLOCK)
+        for _ in range(2 ** abs(bias) - 1 if bias else 0):
+            other = generator.getrandbits(BLOCK)
+            word = word & other if bias > 0 else word | other
+        value |= word << (index * BLOCK)
+    return value
 
 
 def compiled(function):
@@ -122,7 +135,7 @@ class Design:
             kind = self.kind(master)
             if kind == "register":
                 self.registers[plain(name)] = name
-            elif kind in ("macro", "block"):
+            elif kind in ("macro", "block", "clock_gate"):
                 self.macros[name] = master
             for pin, net in pins.items():
                 if self.direction(master, pin) == "output":
@@ -201,9 +214,9 @@ class Design:
                 stack.extend(missing)
                 continue
             if self.kind(master) == "clock_gate":
-                # A gated clock is known by its enable and its clock
-                key = ("clock_gate",) + tuple(self.values[pins[name]] for name in inputs)
-                self.values[top] = leaf_value(key)
+                # A gated clock is known by its gate's name, and the gate's
+                # enable is compared as a pin of its own
+                self.values[top] = leaf_value(("clock_gate", cell))
             else:
                 function = compiled(self.function(master, pin))
                 self.values[top] = function({name: self.values[pins[name]] for name in inputs}) & MASK
@@ -264,6 +277,7 @@ def compare(arguments):
     # Pins whose logic changed: register inputs, macro and block inputs,
     # output ports
     targets = []
+    clock_changes = []
     for name in sorted(set(new.registers) & set(old.registers)):
         new_master, new_pins = new.cells[new.registers[name]]
         old_master, old_pins = old.cells[old.registers[name]]
@@ -272,11 +286,16 @@ def compare(arguments):
                 fail(f"register {name} gained pin {pin}")
             if new.value(new_pins[pin]) != old.value(old_pins[pin]):
                 if pin != "D":
-                    fail(f"the {pin} pin of register {name} changed, which spare cells cannot follow")
+                    clock_changes.append(f"{old.registers[name]} {pin}")
+                    continue
                 targets.append(("register", old.registers[name], pin, new_pins[pin]))
     for name in sorted(set(new.macros) | set(old.macros)):
         if name not in new.macros or name not in old.macros:
-            fail(f"macro {name} is added or removed")
+            master = (new.macros.get(name) or old.macros.get(name))
+            if not new.kind(master) == "clock_gate":
+                fail(f"macro {name} is added or removed")
+            clock_changes.append(f"{name} {'added' if name in new.macros else 'removed'}")
+            continue
         new_master, new_pins = new.cells[name]
         old_master, old_pins = old.cells[name]
         for pin in new.input_pins(new_master, new_pins):
@@ -288,10 +307,7 @@ def compare(arguments):
         if new.value(port) != old.value(port):
             targets.append(("port", port, "", port))
 
-    # Clocks of the new registers, and no new clock gate
-    for name, (master, pins) in new.cells.items():
-        if new.kind(master) == "clock_gate" and new.value(pins["GCLK"]) not in existing:
-            fail(f"clock gate {name} has no like in the old netlist")
+    # Clocks of the new registers
     clocks = {}
     for name in new_registers:
         master, pins = new.cells[new.registers[name]]
@@ -456,6 +472,8 @@ def compare(arguments):
     def joined(kind, inst, pin, net, old_net):
         want = new.value(net)
         have = old.value(old_net)
+        if want in (0, MASK):
+            return None
         for port in ports_in_cone(net):
             low = Cofactor({port: "0"})
             high = Cofactor({port: "1"})
@@ -472,7 +490,7 @@ def compare(arguments):
             )
             for operator, term, text in forms:
                 result = (have | term if operator == "|" else have & term) & MASK
-                if result != want:
+                if result != want or term & MASK in (0, MASK):
                     continue
                 old_input = input_name(("net_on", inst, pin) if kind != "port" else ("port_net", inst))
                 wire = new_wire(("joined", inst, pin))
@@ -522,6 +540,7 @@ def compare(arguments):
         "targets": result_targets,
         "registers": result_registers,
         "removed": [old.registers[name] for name in removed],
+        "clock_changes": clock_changes,
         "new_gates": len(lines),
     }
     with open(os.path.join(arguments.out, "compare.json"), "w") as out:
@@ -533,6 +552,7 @@ def compare(arguments):
         out.write(f"{'removed registers':<20} {len(removed):6d}\n")
         out.write(f"{'new gates':<20} {len(lines):6d}\n")
         out.write(f"{'patch inputs':<20} {len(patch_inputs):6d}\n")
+        out.write(f"{'clock pins changed':<20} {len(clock_changes):6d}\n")
         for target in result_targets:
             out.write(f"changed  {target['kind']:<8} {target['inst']} {target['pin']} <- {' '.join(target['source'])}\n")
         for register in result_registers:
@@ -601,6 +621,9 @@ def emit(arguments):
             out.write(f"  {{{register['name']}}} {tcl_list(register['clock'])} {{{source_words(register['d'])}}}\n")
         out.write("}\n\nset patch_removed {\n")
         for name in data["removed"]:
+            out.write(f"  {{{name}}}\n")
+        out.write("}\n\nset patch_clock_changes {\n")
+        for name in data["clock_changes"]:
             out.write(f"  {{{name}}}\n")
         out.write("}\n")
     kinds = {}
