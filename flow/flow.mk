@@ -193,14 +193,16 @@ $(TOP_FINAL)/lsw_top.gds: $(TOP_FINAL)/lsw_top.gds.stamp
 
 .PHONY: layout-images
 layout-images: doc/images/lsw_bank_placed.png doc/images/lsw_top_placed.png \
-               doc/images/lsw_bank_routed.png doc/images/lsw_top_routed.png
+               doc/images/lsw_bank_routed.png doc/images/lsw_top_routed.png \
+               doc/images/lsw_bank_spares.png doc/images/lsw_top_spares.png
 
-# $(call layout_image,DEF,EXTRA LEFS,WIRES). Cells narrower than a pixel are
-# not drawn, so the picture is made large and then scaled down.
+# $(call layout_image,DEF,EXTRA LEFS,WIRES[,MARKED CELLS]). Cells narrower
+# than a pixel are not drawn, so the picture is made large and then scaled
+# down.
 define layout_image
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $@) \
-	  IMAGE_WIDTH=2400 IMAGE_EXTRA_LEFS="$(2)" IMAGE_WIRES=$(3) \
+	  IMAGE_WIDTH=2400 IMAGE_EXTRA_LEFS="$(2)" IMAGE_WIRES=$(3) IMAGE_MARK='$(4)' \
 	  openroad -no_splash -gui -exit flow/common/image.tcl > $(@D)/.$(@F).log 2>&1 \
 	  || { tail -n 20 $(@D)/.$(@F).log; exit 1; }
 	@rm -f $(@D)/.$(@F).log
@@ -223,5 +225,12 @@ doc/images/lsw_bank_routed.png: $$(BANK_RELEASE)/lsw_bank.odb flow/common/image.
 
 doc/images/lsw_top_routed.png: $$(TOP_RELEASE)/lsw_top.odb flow/common/image.tcl
 	$(call layout_image,$(TOP_RELEASE)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),1)
+
+# The spare groups of the release's databases, marked
+doc/images/lsw_bank_spares.png: $$(BANK_RELEASE)/lsw_bank.odb flow/common/image.tcl
+	$(call layout_image,$(BANK_RELEASE)/lsw_bank.def,,0,spare_*)
+
+doc/images/lsw_top_spares.png: $$(TOP_RELEASE)/lsw_top.odb flow/common/image.tcl
+	$(call layout_image,$(TOP_RELEASE)/lsw_top.def,$(abspath $(BANK_VIEWS)/lsw_bank.lef),0,spare_*)
 
 FLOW_TARGETS += layout-bank layout-top

@@ -31,6 +31,11 @@ if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
   gui::set_display_controls "Layers/M5" visible true
 }
 
+# Cells named by a pattern stand out in a highlight colour
+if {[info exists ::env(IMAGE_MARK)] && $::env(IMAGE_MARK) ne ""} {
+  select -type Inst -name $::env(IMAGE_MARK) -highlight 3
+}
+
 # Without an area the offscreen view has no size, and nothing is written.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
