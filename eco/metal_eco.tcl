@@ -290,12 +290,47 @@ foreach place $known {
 }
 set cone_centre [list [expr {$sum_x / [llength $known]}] [expr {$sum_y / [llength $known]}]]
 
+# A unit that drives changed pins stands at them, so that the last wire
+# into the old logic is the shortest, and takes its spare first
+proc mean_place {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+set target_places [dict create]
+foreach {term source} $target_terms {
+  set net [source_net_name $source]
+  if {$net ne ""} {
+    dict lappend target_places $net [term_place $term]
+  }
+}
+set fixed_units [dict create]
+foreach {name kind pins} $patch_units {
+  foreach entry $pins {
+    lassign $entry pin direction net
+    if {$kind ne "dff" && $direction eq "output" && [dict exists $target_places $net]} {
+      dict set fixed_units $name [mean_place [dict get $target_places $net]]
+    }
+  }
+}
+
 set unit_places [dict create]
 foreach {name kind pins} $patch_units {
   dict set unit_places $name $cone_centre
 }
+dict for {name place} $fixed_units {
+  dict set unit_places $name $place
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach {name kind pins} $patch_units {
+    if {[dict exists $fixed_units $name]} {
+      continue
+    }
     set places {}
     foreach net [dict get $unit_nets $name] {
       if {[dict exists $pin_places $net]} {
@@ -323,7 +358,18 @@ for {set round 0} {$round < 6} {incr round} {
 # until every unit has one.
 set assigned [dict create]
 set short [dict create]
+set ordered {}
 foreach {name kind pins} $patch_units {
+  if {[dict exists $fixed_units $name]} {
+    lappend ordered $name $kind $pins
+  }
+}
+foreach {name kind pins} $patch_units {
+  if {![dict exists $fixed_units $name]} {
+    lappend ordered $name $kind $pins
+  }
+}
+foreach {name kind pins} $ordered {
   lassign [dict get $unit_places $name] x y
   set best ""
   set best_distance 0
