@@ -176,6 +176,16 @@ proc layout_source {item} {
       if {$bterm eq "NULL"} {
         metal_eco_error "no port [lindex $item 1]"
       }
+      # An input port is read after its buffer, which every port keeps
+      # between it and the logic
+      set loads [[$bterm getNet] getITerms]
+      if {[lindex $item 0] eq "port" && [llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+          set output [$buffer findITerm Y]
+          return [list $output [term_place $output]]
+        }
+      }
       return [list $bterm [term_place $bterm]]
     }
   }
@@ -737,14 +747,18 @@ proc wire_length {net} {
   return [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-set longest ""
-set longest_length 0.0
+# Longest of the nets that the ECO made, and of all that it routed again
+set longest [dict create new {"" 0.0} rerouted {"" 0.0}]
 set unrouted {}
 foreach net [lsort -unique $rerouted] {
   set length [wire_length $net]
-  if {$length > $longest_length} {
-    set longest $net
-    set longest_length $length
+  foreach kind {new rerouted} {
+    if {$kind eq "new" && ![string match metal_eco_* [$net getName]]} {
+      continue
+    }
+    if {$length > [lindex [dict get $longest $kind] 1]} {
+      dict set longest $kind [list [$net getName] $length]
+    }
   }
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
@@ -760,8 +774,10 @@ puts $out [format "%-22s %6d" spares_used [llength $used]]
 puts $out [format "%-22s %6d" nets_rerouted [llength [lsort -unique $rerouted]]]
 puts $out [format "%-22s %6d" dead_cells [llength $dead]]
 puts $out [format "%-22s %6d" dead_inputs_tied $released]
-puts $out [format "%-22s %8.2f um (%s)" longest_new_net $longest_length \
-  [expr {$longest eq "" ? "none" : [$longest getName]}]]
+foreach kind {new rerouted} {
+  lassign [dict get $longest $kind] name length
+  puts $out [format "%-22s %8.2f um (%s)" longest_${kind}_net $length [expr {$name eq "" ? "none" : $name}]]
+}
 puts $out ""
 puts $out [format "%-24s %-22s %s" spare master "patch cell"]
 foreach entry [lsort -index 0 $used] {
