@@ -104,9 +104,10 @@ set spare_group {
   xor2  XOR2x2_ASAP7_75t_R  1
   dff   SDFHx1_ASAP7_75t_R  1
 }
-# Six columns and four rows over the core; points beside a macro move
-# along their row out of its halo and keep-out.
-set spare_pitch   {22.464 15.795}
+# Five columns and four rows over the core; points beside a macro move
+# along their row out of its halo and keep-out. Six columns (24 groups)
+# took the placed utilisation to 50.02%, over the floorplan's 50%.
+set spare_pitch   {26.956 15.795}
 set spare_search  6.0
 set spare_halo    [list $macro_halo_x $macro_halo_y]
 # A group needs this share of free sites within 3 um of it
