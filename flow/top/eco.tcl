@@ -40,8 +40,11 @@ report_stage_timing 8_eco_before extracted
 # repair_design here buffered about 230 long nets into the bank pins
 # again, and their new routes, taken round the spine's full edges,
 # cost the line broadcast 90 ps.
+# The repair aims at the routed margin, because the grant's paths from the
+# east pin came out of the earlier stages anywhere from +3 to +34 ps at
+# sign-off, as small changes moved their placement.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -290,13 +290,12 @@ foreach {name pattern width} $east_guides {
   puts [format "guide %-12s %5d cells in %s um" $name $members [lmap value $box {format %.2f $value}]]
 }
 
-# The grant enables the clock gates of the request registers and reaches
-# the credit, staging and hold-off registers of the L1 port. After the 650
-# ps outside budget these have 320 ps, less a gate's clock lead, so every
-# gate and register that the grant's logic reaches joins the request guide,
-# and the long spine wires fall on their other inputs, which have the
-# whole cycle. The search follows the logic forward to registers and gates.
-proc grant_loads {net depth} {
+# The grant enables the clock gates of the request registers. A gate takes
+# its clock ahead of the registers behind it, so its enable has less of the
+# cycle than the registers' own inputs after the 650 ps outside budget: the
+# gates whose enable the grant reaches join the request guide.
+# The search follows the grant's logic forward to registers and gates.
+proc enabled_clock_gates {net depth} {
   set found {}
   if {$depth == 0} {
     return $found
@@ -307,12 +306,14 @@ proc grant_loads {net depth} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]} {
-      lappend found $inst
-    } elseif {![$inst isBlock]} {
+    if {[string match ICG* $master]} {
+      if {[[$iterm getMTerm] getName] eq "ENA"} {
+        lappend found $inst
+      }
+    } elseif {![string match *DFF* $master] && ![string match SDF* $master] && ![$inst isBlock]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[grant_loads [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[enabled_clock_gates [$output getNet] [expr {$depth - 1}]]
         }
       }
     }
@@ -322,22 +323,14 @@ proc grant_loads {net depth} {
 
 set request_group [$block findGroup request]
 set gates 0
-set registers 0
-foreach inst [grant_loads [[$block findBTerm l1_req_gnt] getNet] 8] {
-  if {[$inst getGroup] ne "NULL"} {
-    continue
-  }
+foreach inst [enabled_clock_gates [[$block findBTerm l1_req_gnt] getNet] 8] {
   $request_group addInst $inst
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    incr gates
-  } else {
-    incr registers
-  }
+  incr gates
 }
 if {$gates == 0} {
   error "no clock gate takes l1_req_gnt at its enable"
 }
-puts [format "guide %-12s %5d clock gates and %d registers reached by l1_req_gnt" request $gates $registers]
+puts [format "guide %-12s %5d clock gates enabled by l1_req_gnt" request $gates]
 
 report_area 1_floorplan
 save_stage 1_floorplan
