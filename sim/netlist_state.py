@@ -102,7 +102,8 @@ def write_bank_rail(path, cells, outputs, pins, instance_prefix):
     flops = [name for kind, name in cells if is_flop(kind)]
     gates = [name for kind, name in cells if is_gate(kind)]
     memories = [(name, MEMORY_WORDS[kind]) for kind, name in cells if kind in MEMORY_WORDS]
-    drivers = {pins[name]["Y"]: pins[name]["A"] for kind, name in cells if is_buffer(kind)}
+    # Spare buffers have an open output
+    drivers = {pins[name]["Y"]: pins[name]["A"] for kind, name in cells if is_buffer(kind) and "Y" in pins[name]}
     reset = [pins[name]["QN"] for name in flops if buffered_source(pins[name].get("D"), drivers) == "rst_n"]
     if len(reset) != 1:
         sys.exit(f"netlist_state.py: expected one register of the bank's rst_n, found {len(reset)}")
