@@ -576,3 +576,165 @@ Top     1      scan_in/scan_out[23]    57 (ring_clk) 0.6 us
 A load of the whole block takes as long as the longest chain, 1,276
 cycles of the shift clock, because the bank chains and the top's own
 chains shift in parallel.
+
+5 Spare cells
+=============
+
+Both levels carry groups of spare cells, so that a late logic fix can be
+made in the metal and via layers alone while the base layers stay as
+drawn (section 5.5 and the integration notes). The groups are placed
+after the scan stitch and before the placement is legalised, and no
+later stage moves, resizes or removes them. Every stage finds them by
+the name pattern ``spare_*``. A group is named ``spare_cCCrRR`` after its
+grid column and row, and its cells ``spare_cCCrRR_KIND_N``.
+
+5.1 Group
+---------
+
+The group holds the kinds that the netlists of release 1.2 use most,
+counted over all drive strengths and threshold flavours in the final
+netlists of the release run of 8a724ca, one scan flip-flop of the type
+that the registers use, and the tie cells that hold the inputs. The
+library's multiplexer is not used by synthesis, so the group has none.
+Every cell is of the RVT flavour, which most cells of both levels use.
+The table below gives the group, one row of the layout per line block.
+
+======== =================== ===== ========== ============ ============
+Kind     Master              Count Width (um) Bank netlist Top netlist
+======== =================== ===== ========== ============ ============
+inv      INVx1_ASAP7_75t_R   2     0.162      4,585        7,003
+buf      BUFx2_ASAP7_75t_R   1     0.270      6,149        32,863
+nand2    NAND2x1_ASAP7_75t_R 1     0.324      253          176
+nor2     NOR2x1_ASAP7_75t_R  1     0.324      42           286
+and2     AND2x2_ASAP7_75t_R  1     0.324      606          715
+or2      OR2x2_ASAP7_75t_R   1     0.324      438          423
+ao21     AO21x1_ASAP7_75t_R  1     0.324      315          327
+ao32     AO32x1_ASAP7_75t_R  1     0.432      2,947        3,556
+oa332    OA332x1_ASAP7_75t_R 1     0.594      2,069        954
+oai22    OAI22x1_ASAP7_75t_R 1     0.540      119          301
+xor2     XOR2x2_ASAP7_75t_R  1     0.594      91           28
+dff      SDFHx1_ASAP7_75t_R  1     1.350      5,096        7,080
+tielo    TIELOx1_ASAP7_75t_R 1     0.162      56           16
+tiehi    TIEHIx1_ASAP7_75t_R 1     0.162      192          65
+======== =================== ===== ========== ============ ============
+
+The netlist columns count the gates of each kind (XOR2 with XNOR2, the
+flip-flop column all SDFH cells). The first row of a group holds the
+kinds from inv to oa332 (3.240 um), and the second the rest (2.808 um),
+so that a group fits between the taps in the middle of a 10 um channel.
+A group holds 15 cells with an area of 1.633 um2 in a footprint of
+3.24 by 0.54 um.
+
+5.2 Count and grid
+------------------
+
+The spare area is sized to about 1% of each level's standard cell area
+of release 1.2, and the groups stand on a rectangular grid over the
+core. A grid point's group goes on the two abutting rows nearest the
+point, within 6 um, that are clear of macros and their halos, of
+placement blockages (the memories' soft keep-outs among them), of the
+placement regions and of fixed cells, and whose surroundings (3 um
+round the group) keep at least 10% of their sites free. A point with no
+such place gets no group. The derivation is given in the table below.
+
+=============================== ================== ===================
+Figure                          lsw_bank           lsw_top
+=============================== ================== ===================
+Standard cell area (1.2)        3,847 um2          7,189 um2
+Spare area at 1%                38.5 um2           71.9 um2
+Groups at 1.633 um2             23.6               44.0
+Grid, columns x rows            5 x 4              11 x 9
+Pitch (um)                      26.956 x 15.795    27.24 x 22.13
+Grid points on rows             20                 45 (54 over banks)
+Groups placed                   20                 45
+Spare area                      32.7 um2 (0.85%)   73.5 um2 (1.02%)
+Largest offset from grid point  1.7 um             5.5 um
+Largest distance to a group     16.1 um            17.8 um
+=============================== ================== ===================
+
+The bank's pitch divides its core into five columns and four rows. Six
+columns (24 groups, 39.2 um2) took the bank's placed utilisation to
+50.02%, over the 50% that the floorplan allows (48% with a margin of 2
+points), so the bank has 20 groups, 0.85% of its cell area. The top's
+pitch is chosen so that one column falls in the centre channel
+and one at the east edge, and three grid rows cross the spine. The
+largest distance from a standard cell's centre to the centre of the
+nearest group is measured on the final layouts, and comes close to half
+the diagonal of a grid cell (15.6 and 17.5 um). The top's farthest cells
+stand at the west end of the spine, which has no channel column.
+
+At the top the groups share out as below.
+
+======================================= ====== ===============================
+Area                                    Groups Grid points
+======================================= ====== ===============================
+Spine, ingress to the L1 port           33     Columns 0 to 10, rows 3 to 5
+Centre channel, south (egress)          3      Column 5, rows 0 to 2
+Centre channel, north (ring)            3      Column 5, rows 6 to 8
+East channel (line return)              6      Column 10, rows 0 to 2 and 6 to 8
+======================================= ====== ===============================
+
+5.3 Connections
+---------------
+
+Each group has its own tie-low net ``spare_cCCrRR_lo``, driven by its
+TIELO cell. Every input of the group's gates is on it, and so are the
+flip-flop's D, SI and SE pins. Outputs are left open, and so is the
+TIEHI cell's, which an ECO can use as a constant one. The gates, ties
+and tie nets are marked dont-touch from placement on. The bank's groups
+are inside the bank and therefore on VDD_WIN in every copy; the top's
+are on VDD.
+
+5.4 Spare flip-flops
+--------------------
+
+Each spare flip-flop's clock pin is joined, when its group is placed, to
+the root clock port of the nearest register, so that the tree builder
+takes it as an ordinary sink. The flip-flop is marked dont-touch once the
+tree stands, because a dont-touch sink stops the tree builder. Every
+bank flip-flop is on ``clk``. At the top three flip-flops beside the ring
+node are on the leaf nets of the ring registers and the others on
+``clk``. Clocked spares cost a little clock power, which sign-off counts
+(section 5.6), but a register added by an ECO then needs no new clock
+wire and sits on a balanced leaf. No flip-flop has an asynchronous
+reset in this kit, so a spare flip-flop has none; a reset that the fix
+needs is part of the logic before D.
+
+The spare flip-flops join no scan chain. A flip-flop in a chain drives
+the next scan input, so it would not be free, and an ECO that used it
+would have to stitch the chain again. With SI and SE tied low every
+chain stays as it is through an ECO. A register added by an ECO is
+therefore not scanned, which the ECO's record must state.
+
+5.5 Metal-only ECO
+------------------
+
+The metal-only ECO stage maps the logic that a change adds onto free
+spares of the same kind near the logic that it joins, rewires their
+inputs off the tie net, and routes the touched nets again. A spare is
+free while all its inputs but the clock are on its tie-low net.
+
+5.6 Effect on the floorplan
+---------------------------
+
+The outlines, pins and channels are those of release 1.2, and sign-off's
+frozen check finds no change of ports, pins, pin order or outline at
+either level (``make pins-1-2``). The table below compares the record
+run of release 1.3 (``record_1_3``, commit 594b919) with release 1.2.
+
+=============================== ============ ============
+Figure                          Release 1.2  Release 1.3
+=============================== ============ ============
+Bank utilisation, placed        49.4%        49.9%
+Bank cell area, final           3,847 um2    3,918 um2
+Top cell area, final            7,189 um2    7,334 um2
+Widest top channel              11.99 um     11.99 um
+Bank power                      22.28 mW     22.48 mW
+Top power                       152.75 mW    154.79 mW
+=============================== ============ ============
+
+The spares draw little power themselves: the registers outside the
+units, the 45 spare flip-flops among them, draw 0.05 mW at the top in
+the power report of ``record_1_3``. The rest of
+the rise comes from the placement and repair, which moved with the
+groups (record "Release 1.3: spare cell groups in both levels").

@@ -16,34 +16,21 @@ protocols are specified in the interface document and the structure in
 the specification. These notes give what is needed to place, power,
 clock, test and time the block.
 
-Release 1.1 is a functional ECO of each routed level of release 1.0.
-The RTL, constraints and layout scripts of release 1.0 stay as they
-are, so that ``make`` still rebuilds its databases. The patches in
-``eco/rtl`` and ``eco/constraints`` change copies of them, the changed
-RTL is synthesized, and ``flow/bank/function_eco.tcl`` and
-``flow/top/function_eco.tcl`` carry the changes into the routed
-databases (``build/bank/eco`` and ``build/top/eco``). The table below
-lists the changes.
+Release 1.3 is built from ``rtl/`` through the whole flow, as release 1.2
+is, and adds groups of spare cells to both levels, with a metal-only ECO
+stage that maps a late fix onto them (section 9). Its outline, ports,
+pins and pin order are those of releases 1.1 and 1.2, so the abstracts
+keep their size and pins (``make pins-1-2`` checks them). Release 1.1
+was a functional ECO of release 1.0, whose patches release 1.2 folded
+into ``rtl/`` and ``constraints/``.
 
-======== ================================================== =============================================
-Level    Change                                             Cells
-======== ================================================== =============================================
-lsw_bank The slot field of each set word is written as zero 68 removed (7 registers), 14 tie cells added
-lsw_top  After rst_n, the CTRL handshake applies only the   9 removed, 23 added (one register)
-         transfer that serves the reload
-======== ================================================== =============================================
-
-No cell of release 1.0 moved, and the ports, pins and outlines are
-unchanged, so the abstracts of both levels are those of release 1.0.
-The views, simulations and figures below are those of release 1.1,
-except the hand-off results of section 2, which are those of release
-1.0. Figures that come from the repository's own files are those of the
-commit that the README names for the release. Figures measured on the
-layout or the netlists come from ``make signoff SIGNOFF_ARGS=--record``
-on a clean checkout of commit d59c32b, which built both levels from
-their RTL and applied the ECOs. That run is named ``make signoff`` at
-commit d59c32b below, and each figure names the part of that run that
-gave it.
+Figures that come from the repository's own files are those of the
+commit that the README names for the release. Each figure measured on
+the layouts or the netlists names the run that gave it. The record run
+of release 1.3 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit 594b919 (run ``record_1_3``). Older figures that no
+later run has replaced name the run of release 1.1, ``make signoff`` at
+commit d59c32b.
 
 2 Views
 =======
@@ -594,8 +581,71 @@ Flat hold, FF                   +10.2 ps     ``make flat-timing
                                              FLAT_STAGE=final``
 =============================== ============ ===========================
 
-9 Limits
-========
+9 Spare cells and metal-only fixes
+==================================
+
+Both levels hold groups of spare cells for a late logic fix in the metal
+and via layers alone. A group is named ``spare_cCCrRR`` after its column
+and row on the level's spare grid, and its cells ``spare_cCCrRR_KIND_N``,
+so ``spare_*`` finds every spare. The bank holds 20 groups on a grid of
+5 by 4 (pitch 26.956 by 15.795 um), inside the bank and so on VDD_WIN in
+each of the four copies. The top holds 45 groups on VDD: 33 in the
+spine from the ingress to the L1 port, three in the centre channel's
+south half by the egress, three in its north half by the ring node, and
+six in the east channel by the line return. The floorplan document
+(section 5) derives the group and the grids. The final stage of each
+level lists every group with its grid point and place in
+``reports/lsw_LEVEL.spares.rpt`` beside the final database. The table
+below gives one group.
+
+========================= ===== ==========================================
+Cells                     Count Use
+========================= ===== ==========================================
+INVx1                     2     Inverters
+BUFx2                     1     Buffer
+NAND2x1, NOR2x1           1, 1  Two-input gates
+AND2x2, OR2x2             1, 1  Two-input gates
+AO21x1, AO32x1, OA332x1   1 each AND-OR and OR-AND gates
+OAI22x1                   1     Inverting OR-AND gate
+XOR2x2                    1     Exclusive OR
+SDFHx1                    1     Scan flip-flop, clocked from the tree
+TIELOx1                   1     Holds every input of the group low
+TIEHIx1                   1     Constant one for a fix, output open
+========================= ===== ==========================================
+
+Every cell is of the RVT flavour. Each group has its own tie-low net
+(``spare_cCCrRR_lo``), and every output is open. A spare is free while
+all its inputs but the flip-flop's clock are on that net. The spare
+flip-flops are on the clock tree of their nearest registers (``clk``,
+or ``ring_clk`` beside the ring node) and in no scan chain, so a
+register added by a fix is clocked from a balanced leaf but not scanned.
+No flip-flop of the kit has an asynchronous reset.
+
+A fix is made by the metal-only ECO stage from a patch of the RTL:
+
+``make metal-eco-bank METAL_ECO_CASE=PATCH`` (or ``metal-eco-top``)
+  applies the patch to a copy of ``rtl/``, synthesizes it as the flow
+  does, compares it with the flow's netlist, maps the logic that has no
+  like in the layout onto the spare kinds, takes for each new cell the
+  nearest free spare within the level's reach (30 um in the bank, 60 um
+  at the top), rewires it, disconnects what the fix leaves unused, routes
+  the touched nets again on the level's signal layers and writes the
+  database, netlist, DEF and GDS in ``build/metal_eco/LEVEL``. No cell is
+  added, removed, moved or resized. The stage stops before any edit when
+  the fix needs more spares of a kind than lie within reach.
+
+``make metal-eco-sim-bank`` (or ``metal-eco-sim-top``)
+  runs the bench test that the patch names on the fixed netlist.
+
+The fixed level is signed off with its own configuration
+(``signoff/lsw_bank_metal_eco.toml``, ``signoff/lsw_top_metal_eco.toml``),
+whose frozen check holds the base layers, ports, pins, pin order and
+outline of the release, and whose equivalence check compares the fixed
+netlist with the synthesis of the changed RTL. A fix of the bank
+changes the bank's GDS, so the top's GDS must be merged again with it.
+
+10 Limits
+=========
 
 The block does not guarantee the following:
 

@@ -112,3 +112,10 @@ drc_1_2_top_34,8a724ca,top,drc,,,,,0,,signoff --only drc --seed 34 -j 8 on the r
 ci_32b7bf0,32b7bf0,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 302 s
 lef_1_1_1_2,8a724ca,both,lef,,,,,,,runs/lef_compare.py on release 1.1's LEF views (ECO stage of 171c2bd) and the release run's hand-off LEF views: same size and pins at both levels (power_1_2)
 ci_3cbb8d4,3cbb8d4,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 307 s
+spares1_bank,9c983b8,bank,signoff,+86.5,0,+19.3,,,,first layout with 24 spare groups: sign-off structure equiv electrical slack crossings power ir clocks pass; 22.397 mW (spares_1_3)
+spares1_top,9c983b8,top,signoff,+19.6,0,+11.0,,0,,first layout with 45 spare groups: sign-off slack and electrical pass; setup 2.5 ps under release 1.3's bound on l1_req_gnt to stage_used_q (spares_1_3)
+a1_guide_top_24,e00ac17,top,signoff,+33.6,0,+11.9,,0,,A1: grant-reached registers in the east request guide, with the 24-group bank; record run of e00ac17 SIGNOFF PASS at both levels, top 153.72 mW; bank placed at 50.02% (spares_1_3)
+bank20_top_base,c84a8fe,top,signoff,+9.7,0,+10.1,,0,,20-group bank, top without the guide: sign-off slack only (spares_1_3)
+a1_guide_top_20,c84a8fe,top,signoff,+3.7,0,+9.8,,0,,A1 with the 20-group bank: hold buffers on the grant cone; sign-off slack and electrical only (spares_1_3)
+a2_margin_top_20,594b919,top,signoff,+11.0,0,+10.1,,0,7334,A2: routed repair aimed at 25 ps; sign-off slack only; kept (spares_1_3)
+a3_strip_top_20,,top,6_global_route,-836.7,,-161.9,,,,A3: grant-reached registers in a 40 um strip west of the request guide; line broadcast missed at global route; stopped (spares_1_3)
