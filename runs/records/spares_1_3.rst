@@ -100,7 +100,47 @@ release 1.3's bound of +22.1 ps (release 1.2's +25.1 ps less 3 ps) and
 stands in ``signoff/pending`` with this figure. Sign-off's own limit,
 no negative slack, is met.
 
-4 What went unchecked
+4 Power by unit
+===============
+
+``runs/power_breakdown.py`` split the power reports of the record run
+``record_1_3`` by unit and group, as for release 1.2. The bank's 22.48
+mW split as below.
+
+======================== ========= =========================================
+Group                    mW        Note
+======================== ========= =========================================
+Register files           12.72     7.00 of it the macros' fixed share;
+                                   u_insert 8.24, u_extract 4.49
+Clock network and gates  2.35      1.98 in the layout's clock buffers
+Registers                4.73
+Combinational logic      2.68
+Total                    22.48     sign-off's figure 22.484
+======================== ========= =========================================
+
+The top's 154.79 mW split as below.
+
+======================== ========= =========================================
+Group                    mW        Note
+======================== ========= =========================================
+Four banks               89.94     from the bank's own run
+Register files           25.69     9.00 fixed; quad_lo 8.57, quad_hi 8.57,
+                                   payload 8.54
+Clock network and gates  4.48      3.24 in the layout's clock buffers
+Registers                6.50      0.05 of it outside the units, the spare
+                                   flip-flops among them
+Combinational logic      9.94
+Line broadcast           18.24     15.79 in its buffers, 2.13 in the
+                                   broadcast register
+Total                    154.79    sign-off's figure 154.79
+======================== ========= =========================================
+
+Against release 1.2 the top rose by 2.04 mW: 0.82 mW in the four banks
+and 1.22 mW in the top's own logic. Release 1.2's breakdown was taken
+on its first layouts (run a1, line broadcast 17.34 mW), not on its
+release layout, so the rise is not split further here.
+
+5 What went unchecked
 =====================
 
 The first layouts were judged with part of sign-off's checks only. The
