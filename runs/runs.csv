@@ -119,3 +119,6 @@ bank20_top_base,c84a8fe,top,signoff,+9.7,0,+10.1,,0,,20-group bank, top without 
 a1_guide_top_20,c84a8fe,top,signoff,+3.7,0,+9.8,,0,,A1 with the 20-group bank: hold buffers on the grant cone; sign-off slack and electrical only (spares_1_3)
 a2_margin_top_20,594b919,top,signoff,+11.0,0,+10.1,,0,7334,A2: routed repair aimed at 25 ps; sign-off slack only; kept (spares_1_3)
 a3_strip_top_20,,top,6_global_route,-836.7,,-161.9,,,,A3: grant-reached registers in a 40 um strip west of the request guide; line broadcast missed at global route; stopped (spares_1_3)
+metal_eco_bank_walk_mask,45959d0,bank,metal_eco,87.9,0,20.3,,0,,metal-only ECO of bench_walk_mask_lost on 5 spares; sign-off setup +88.5 and hold +19.8 ps; frozen equiv routing lvs drc timing pass (metal_eco_1_3)
+metal_eco_top_stale_request,0a99730,top,metal_eco,-53.5,-617.3,10.3,,0,,metal-only ECO of bench_stale_request on 9 spares; sign-off setup -24.4 ps on 6 endpoints and hold +10.1 ps; frozen equiv routing lvs drc pass (metal_eco_1_3)
+metal_eco_bank_reset_late,45959d0,bank,metal_eco,,,,,,,bench_bank_reset_late stopped before any edit: 16 flops needed and 13 free within 40 um (metal_eco_1_3)
