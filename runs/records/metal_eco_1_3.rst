@@ -163,12 +163,44 @@ spares needed, 4 free within 30.0 um of the cone", since the fourth
 AND found no free spare within reach of its register. The reach is now
 40 um.
 
-6 Open and unchecked
+6 Other cases at the top
+========================
+
+Three more cases of ``tests/cases`` that change a top register away from
+the grant's paths were tried on the final top, each in a folder of its
+own, to find one that the top's timing can take.
+
+================================= ===========================================
+Case                              Result of the stage
+================================= ===========================================
+bench_window_off_in_count.patch   Stopped before any edit: the state
+                                  register's whole next-state logic came out
+                                  new, 22 and2, 20 or2 and 21 ao21 spares
+                                  needed, 15, 14 and 15 within 60 um
+bench_ctrl_overwrite.patch        Stopped: "the patch reaches no pin of the
+                                  layout"; the comparison over random words
+                                  found no difference in the write-pending
+                                  register's logic
+bench_ready_during_reset.patch    12 spares, routed with no violation, but
+                                  the flow's timing read -492.0 ps on
+                                  in_valid to u_ingress.in_ready: six AND2
+                                  spares in a chain from x = 100 to 180 um,
+                                  far from the register at the west end
+================================= ===========================================
+
+None of these was taken to sign-off. The top therefore stays qualified
+on every required check but slack, with the stale-request case above.
+
+7 Open and unchecked
 ====================
 
 - The top misses setup by 24.4 ps at sign-off. Spare cells are x1 RVT
   and lie 22 to 27 um apart, so a patch on the top's few-slack paths
-  costs more than they hold.
+  costs more than they hold. Three other top cases did not help
+  (section 6): the spare choice takes the nearest spare to the cone's
+  pins one cell at a time, and can string a chain far from its
+  register, and the comparison can call a whole state register's logic
+  new.
 - Values over random words found the logic of every case. Where they
   could not tell two functions apart, a wrong reuse would show only at
   sign-off's equivalence check.
