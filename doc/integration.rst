@@ -85,18 +85,17 @@ took 78 s with the same results.
 
 The top was also timed in func at the slow corner from the bank's
 hand-off Liberty view in place of its netlist. The table below compares
-that with the top's sign-off in ``make signoff`` at commit d59c32b.
-Both figures rest on the register files' typical views and are
-estimates.
+that with the top's sign-off in the record run of release 1.3
+(``record_1_3``); ``make handoff`` ran on a build whose final DEFs equal
+that run's, and wrote 26 views in 32 s. Both figures rest on the
+register files' typical views and are estimates.
 
 ============================== ============ =============================================
 Timing                         Setup slack  Worst path
 ============================== ============ =============================================
-Top with the bank's Liberty    +19.2 ps     u_l1_port.broadcast_q[606] to u_bank2/line_data
-Sign-off of the top            +23.1 ps     l1_req_gnt to clockgate$_27/ENA
+Top with the bank's Liberty    +10.8 ps     l1_req_gnt to clockgate$_27/ENA
+Sign-off of the top            +11.0 ps     l1_req_gnt to u_l1_port.stage_used_q
 ============================== ============ =============================================
-
-Release 1.0's hand-off gave +20.0 ps on the same path.
 
 The difference comes from the hand-off constraints, which hold one port
 reference pin for all corners, and from sign-off's own extraction.
@@ -568,18 +567,22 @@ shift     scan_en = 1, scan_mode = 1, win_pgood = 1       clk and ring_clk 10 ns
 
 The table below gives the worst slack of the routed block in every mode,
 from the top's sign-off and from flat timing across both levels, both
-in ``make signoff`` at commit d59c32b.
+in the record run of release 1.3 (``record_1_3``, commit 594b919).
 
 =============================== ============ ===========================
 Figure                          Slack        Run
 =============================== ============ ===========================
-Top setup, SS                   +23.1 ps     Top sign-off
-Top hold, FF                    +10.2 ps     Top sign-off
-Flat setup, SS                  +39.9 ps     ``make flat-timing
+Top setup, SS                   +11.0 ps     Top sign-off
+Top hold, FF                    +10.1 ps     Top sign-off
+Flat setup, SS                  +12.8 ps     ``make flat-timing
                                              FLAT_STAGE=final``
-Flat hold, FF                   +10.2 ps     ``make flat-timing
+Flat hold, FF                   +10.1 ps     ``make flat-timing
                                              FLAT_STAGE=final``
 =============================== ============ ===========================
+
+The top's setup slack lies on the grant's paths from ``l1_req_gnt`` to
+the L1 port's staging registers, and misses the bound that release 1.3
+set itself (+22.1 ps), though not sign-off's limit.
 
 9 Spare cells and metal-only fixes
 ==================================
@@ -663,8 +666,8 @@ The block does not guarantee the following:
 * Any state of the banks across a switch-off or a rail loss.
 * Scan capture. Only the shift has been simulated, and no timing mode
   has ``scan_en`` at 0 with ``scan_mode`` at 1.
-* Margin beyond the sign-off figures. The top's VSS drop is 0.17% under
-  its limit, its setup slack +23.1 ps and its hold slack +10.2 ps.
+* Margin beyond the sign-off figures. The top's VSS drop is 0.29% under
+  its limit, its setup slack +11.0 ps and its hold slack +10.1 ps.
 * The register files. Their Liberty views are typical only and derated
   by 10%, so every figure that rests on them is an estimate, and both
   GDS files hold them as empty cells.

@@ -122,3 +122,14 @@ a3_strip_top_20,,top,6_global_route,-836.7,,-161.9,,,,A3: grant-reached register
 metal_eco_bank_walk_mask,45959d0,bank,metal_eco,87.9,0,20.3,,0,,metal-only ECO of bench_walk_mask_lost on 5 spares; sign-off setup +88.5 and hold +19.8 ps; frozen equiv routing lvs drc timing pass (metal_eco_1_3)
 metal_eco_top_stale_request,0a99730,top,metal_eco,-53.5,-617.3,10.3,,0,,metal-only ECO of bench_stale_request on 9 spares; sign-off setup -24.4 ps on 6 endpoints and hold +10.1 ps; frozen equiv routing lvs drc pass (metal_eco_1_3)
 metal_eco_bank_reset_late,45959d0,bank,metal_eco,,,,,,,bench_bank_reset_late stopped before any edit: 16 flops needed and 13 free within 40 um (metal_eco_1_3)
+record_1_3,594b919,both,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--record on a clean clone: bank SIGNOFF PASS 28 checks (22.484 mW +89.0/+19.8 ps) top SIGNOFF PASS 29 checks (154.79 mW +11.0/+10.1 ps drop 1.44/0.83/1.51%); power-down and reset simulations stopped on the spares' open buffer outputs (spares_1_3)
+release_1_3,ac2f5c4,both,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release on a second clean clone: bank SIGNOFF PASS 29 checks and top 30 checks against the record; every project script passed; final DEFs equal the record's; 54 min (spares_1_3)
+drc_1_3_bank_41,594b919,bank,drc,,,,,0,,signoff --only drc --seed 41: 36 of 98 windows; 15060 stock markers in 11 rules; 184 s (drc_draws_1_3)
+drc_1_3_bank_42,594b919,bank,drc,,,,,0,,signoff --only drc --seed 42: 36 of 98 windows; 14554 stock markers in 11 rules; 203 s (drc_draws_1_3)
+drc_1_3_bank_43,594b919,bank,drc,,,,,0,,signoff --only drc --seed 43: 36 of 98 windows; 14670 stock markers in 11 rules; 230 s (drc_draws_1_3)
+drc_1_3_bank_44,594b919,bank,drc,,,,,0,,signoff --only drc --seed 44: 36 of 98 windows; 15238 stock markers in 11 rules; 283 s (drc_draws_1_3)
+drc_1_3_top_41,594b919,top,drc,,,,,0,,signoff --only drc --seed 41: 131 of 651 windows; 222393 stock markers in 14 rules; 1068 s (drc_draws_1_3)
+drc_1_3_top_42,594b919,top,drc,,,,,0,,signoff --only drc --seed 42: 131 of 651 windows; 217189 stock markers in 14 rules; 806 s (drc_draws_1_3)
+drc_1_3_top_43,594b919,top,drc,,,,,0,,signoff --only drc --seed 43: 131 of 651 windows; 219755 stock markers in 14 rules; 869 s (drc_draws_1_3)
+drc_1_3_top_44,594b919,top,drc,,,,,0,,signoff --only drc --seed 44: 131 of 651 windows; 214641 stock markers in 14 rules; 535 s (drc_draws_1_3)
+handoff_1_3,594b919,both,handoff,,,,,,,make handoff on the build equal to the release layouts: 26 views in 32 s; top from the bank's slow view +10.8 ps against +11.0 at sign-off
