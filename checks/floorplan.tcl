@@ -553,7 +553,31 @@ proc cell_bins {} {
   return [list $size $bins]
 }
 
-proc overlapping_cell {inst box bins} {
+# Whether any two movable cells overlap, as they do after global placement
+# and before legalisation
+proc movable_overlap {bins} {
+  lassign $bins size cells
+  dict for {key entries} $cells {
+    set count [llength $entries]
+    for {set first 0} {$first < $count} {incr first} {
+      lassign [lindex $entries $first] inst box
+      if {[$inst isFixed]} {
+        continue
+      }
+      for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+        lassign [lindex $entries $second] other other_box
+        if {![$other isFixed] && [overlaps $box $other_box]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The first cell over a box, movable cells only where the placement is
+# legal
+proc overlapping_cell {inst box bins {movable 1}} {
   lassign $bins size cells
   lassign $box x0 y0 x1 y1
   for {set i [expr {$x0 / $size}]} {$i <= ($x1 - 1) / $size} {incr i} {
@@ -563,7 +587,7 @@ proc overlapping_cell {inst box bins} {
       }
       foreach entry [dict get $cells $i,$j] {
         lassign $entry other other_box
-        if {$other ne $inst && [overlaps $box $other_box]} {
+        if {$other ne $inst && ($movable || [$other isFixed]) && [overlaps $box $other_box]} {
           return [$other getName]
         }
       }
@@ -1189,6 +1213,7 @@ proc check_spares {} {
     lappend keepouts [list [box_list [$blockage getBBox]] "in a blockage"]
   }
   set bins [cell_bins]
+  set legal [expr {![movable_overlap $bins]}]
   set clear 0
   set faults {}
   dict for {group cells} $groups {
@@ -1210,7 +1235,7 @@ proc check_spares {} {
         }
       }
       if {$fault eq ""} {
-        set other [overlapping_cell $inst $box $bins]
+        set other [overlapping_cell $inst $box $bins $legal]
         if {$other ne ""} {
           set fault "$name over $other"
         }
@@ -1223,6 +1248,9 @@ proc check_spares {} {
     }
   }
   set measured "$clear of $cells_seen cells"
+  if {!$legal} {
+    append measured " (not legalised: movable cells not judged)"
+  }
   if {[llength $faults] > 0} {
     append measured ", [lindex $faults 0]"
   }

@@ -148,7 +148,8 @@ spare_powered   Every supply pin on ``VDD`` or ``VSS`` as its use
 spare_grid      Every cell within the settings' ``spare_search`` plus the
                 group's width of its grid point, in x and in y
 spare_placement Fixed, and clear of macros, their halos, placement blockages
-                and other cells
+                and fixed cells; clear of movable cells too where no two
+                movable cells overlap (a legalised placement)
 spare_open      Every output open but the tie-low cell's
 =============== ==============================================================
 
