@@ -133,3 +133,7 @@ drc_1_3_top_42,594b919,top,drc,,,,,0,,signoff --only drc --seed 42: 131 of 651 w
 drc_1_3_top_43,594b919,top,drc,,,,,0,,signoff --only drc --seed 43: 131 of 651 windows; 219755 stock markers in 14 rules; 869 s (drc_draws_1_3)
 drc_1_3_top_44,594b919,top,drc,,,,,0,,signoff --only drc --seed 44: 131 of 651 windows; 214641 stock markers in 14 rules; 535 s (drc_draws_1_3)
 handoff_1_3,594b919,both,handoff,,,,,,,make handoff on the build equal to the release layouts: 26 views in 32 s; top from the bank's slow view +10.8 ps against +11.0 at sign-off
+ci_fa21d80,fa21d80,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 12 steps passed in 321 s; ci-floorplan failed spare_placement on the bank's global placement, where movable cells overlap the fixed spares before legalisation
+ci_50a8789,50a8789,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 342 s, after spare_placement judged movable cells only on a legalised placement
+pins_1_2_final,50a8789,both,frozen,,,,,,,make pins-1-2 on the release layouts (final DEFs equal to release_1_3's): frozen ports pins pin_order outline 0 changes at both levels against release 1.2 rebuilt from 8a724ca
+lef_1_2_1_3,50a8789,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF views and the hand-off LEF views of release 1.3: same size and pins at both levels
