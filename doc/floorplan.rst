@@ -13,13 +13,12 @@ mirrored about the x axis, so that every bank faces the spine with the
 same pins. Both levels are placed in ASAP7 on the asap7sc7p5t site
 (0.054 um by 0.270 um). All sizes below are in micrometres.
 
-The floorplan and the placement are those of release 1.0. The
-functional ECOs of release 1.1 moved no cell, so a figure of the placed
-database of release 1.0 is also one of the placement of release 1.1.
-``make signoff`` at commit d59c32b rebuilt the layout stages of release
-1.0 from the RTL and then applied the ECOs. Figures of the layout stages
-and of the routed levels come from that run unless another run is
-named.
+The outlines, macro places, pins and grids are those of release 1.1,
+which releases 1.2 and 1.3 keep. Release 1.3 adds the spare cell groups
+of section 5, and every stage from placement on was run again for it.
+Figures of sections 2 to 4 come from ``make signoff`` at commit d59c32b
+(release 1.1), which built the layout stages from the RTL, unless another
+run is named. Section 5 gives figures of the record run of release 1.3.
 
 2 Bank
 ======

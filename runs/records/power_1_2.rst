@@ -87,6 +87,11 @@ saving lies in the banks, under the VDD_WIN grid.
 3 Attempts at the drop
 ======================
 
+The study below ran a copy of sign-off's IR check. Sign-off's scripts
+are not to be copied, wrapped or changed, in a scratch folder neither,
+and later studies of this kind change the project's own grid script and
+run ``signoff run signoff/NAME.toml --only ir`` on the resulting layout.
+
 Sign-off's IR check was copied into a scratch folder (not in the
 project) with the resistance of one layer group scaled at a time, on
 run a1's layout, to find what carries the VSS drop at the east end.
