@@ -100,6 +100,14 @@ release 1.3's bound of +22.1 ps (release 1.2's +25.1 ps less 3 ps) and
 stands in ``signoff/pending`` with this figure. Sign-off's own limit,
 no negative slack, is met.
 
+One attempt at the top's power (P1) followed the release run. The
+routed stage ended with ``repair_timing -recover_power 100`` limited to
+threshold swaps (``-skip_cell_moves -match_cell_footprint``) after its
+swap for setup. The repair still left 47 nets open, and the stage's
+extraction refused the layout (RCX-0577), so the stage stopped with an
+error, as it now must, and no figure came of it. The top's power and
+its VSS drop had no other attempt in release 1.3.
+
 4 Power by unit
 ===============
 
