@@ -138,3 +138,4 @@ ci_50a8789,50a8789,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 1
 pins_1_2_final,50a8789,both,frozen,,,,,,,make pins-1-2 on the release layouts (final DEFs equal to release_1_3's): frozen ports pins pin_order outline 0 changes at both levels against release 1.2 rebuilt from 8a724ca
 lef_1_2_1_3,50a8789,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF views and the hand-off LEF views of release 1.3: same size and pins at both levels
 p1_recover_power_top,c75ea8d,top,8_eco,,,,,,,P1: repair_timing -recover_power 100 by threshold swaps after the routed setup swap; 47 nets left open and the extraction refused the layout (RCX-0577); stopped (spares_1_3)
+ci_71b018c,71b018c,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 300 s
