@@ -691,9 +691,9 @@ Each spare flip-flop's clock pin is joined, when its group is placed, to
 the root clock port of the nearest register, so that the tree builder
 takes it as an ordinary sink. The flip-flop is marked dont-touch once the
 tree stands, because a dont-touch sink stops the tree builder. Every
-bank flip-flop is on ``clk``. At the top three flip-flops beside the ring
-node are on the leaf nets of the ring registers and the others on
-``clk``. Clocked spares cost a little clock power, which sign-off counts
+bank flip-flop is on ``clk``. At the top the flip-flops of groups c05r07
+and c05r08, beside the ring node, are on the ``ring_clk`` tree and the
+other 43 on the ``clk`` tree, as traced in the final top. Clocked spares cost a little clock power, which sign-off counts
 (section 5.6), but a register added by an ECO then needs no new clock
 wire and sits on a balanced leaf. No flip-flop has an asynchronous
 reset in this kit, so a spare flip-flop has none; a reset that the fix
