@@ -139,3 +139,4 @@ pins_1_2_final,50a8789,both,frozen,,,,,,,make pins-1-2 on the release layouts (f
 lef_1_2_1_3,50a8789,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF views and the hand-off LEF views of release 1.3: same size and pins at both levels
 p1_recover_power_top,c75ea8d,top,8_eco,,,,,,,P1: repair_timing -recover_power 100 by threshold swaps after the routed setup swap; 47 nets left open and the extraction refused the layout (RCX-0577); stopped (spares_1_3)
 ci_71b018c,71b018c,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 300 s
+d1_sram_grid_top,67b0f93,top,signoff,+23.9,0,+10.3,,0,,D1: register-file grid M6 pitch 1.62 and M7 pitch 2.16; top placed afresh; sign-off slack power ir with the banks' power left out: top own 65.34 mW; VDD 1.44%; VSS 1.43% without the banks (spares_1_3)

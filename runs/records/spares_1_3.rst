@@ -108,6 +108,32 @@ extraction refused the layout (RCX-0577), so the stage stopped with an
 error, as it now must, and no figure came of it. The top's power and
 its VSS drop had no other attempt in release 1.3.
 
+Attempt D1 at the top's VSS drop, also after the release run, made the
+memories' own grid denser: M6 straps every 1.62 um in place of 3.24 and
+M7 straps every 2.16 um in place of 4.32 over every register file. The
+grid comes before placement, so the top was placed and routed again
+from the same bank (flow setup +22.7 ps after the routed stage, 0 router
+violations). Sign-off's slack, power and ir checks then gave the
+figures below. The ir check did not take the bank's power from the
+bank's own run, which was copied into the trial's build and not
+accepted, so its power and drops leave out the four banks: the VSS
+figure cannot be compared with the release's, and VDD is the only rail
+that carries the top's own current alone.
+
+============================== ============== ==============
+Figure (sign-off)              Release 1.3    D1
+============================== ============== ==============
+Setup, SS                      +11.0 ps       +23.9 ps
+Hold, FF                       +10.1 ps       +10.3 ps
+Top's own power                64.85 mW       65.34 mW
+Drop VDD                       1.44%          1.44%
+Drop VSS, banks left out       not run        1.43%
+============================== ============== ==============
+
+D1 moved the top's setup above its bound, as a placement drawn afresh
+may, but raised the top's own power by 0.49 mW, and it says nothing
+yet about the VSS drop with the banks. It was not taken further.
+
 4 Power by unit
 ===============
 
