@@ -35,6 +35,8 @@ MUTANT_PROOF_INPUTS := tools/mutant_proof.sh
 
 PNR           := laypnr
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
+# Settings of the layout tool's own, called by name from the layout stages
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
 SIM           := poppy sim
 SIM_VERSION   := $(shell poppy --version 2>/dev/null)
 
