@@ -17,7 +17,7 @@ TOP_ECO     := build/top/eco
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 BANK_FLOW   := flow/bank/settings.tcl $(FLOW_COMMON)
-TOP_FLOW    := flow/top/settings.tcl $(FLOW_COMMON)
+TOP_FLOW    := flow/top/settings.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 
 BANK_CORNERS := slow fast typical
 BANK_VIEW_FILES := $(BANK_VIEWS)/lsw_bank.lef \
@@ -52,7 +52,7 @@ endef
 # $(call layout_stage,LEVEL,SCRIPT,NETLIST,SDC[,MORE VARIABLES])
 layout_stage = $(call stamped,echo "layout $(1) $(basename $(@F))" && \
   { PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(@D) NETLIST=$(3) SDC_FILE=$(4) \
-    BANK_VIEWS=$(BANK_VIEWS) BANK_FINAL=$(BANK_FINAL) $(5) \
+    BANK_VIEWS=$(BANK_VIEWS) BANK_FINAL=$(BANK_FINAL) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(5) \
     $(PNR) -exit -log $(@D)/logs/$(basename $(@F)).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
     || { tail -n 30 $(@D)/logs/$(basename $(@F)).log; rm -f $@; exit 1; }; })
 

@@ -33,6 +33,7 @@ proc route_again {report} {
 extract_for_timing $results_dir/7_detail_route.spef
 set ::clock_tree_built 1
 read_constraints
+layout_hook top_constraints
 report_stage_timing 8_eco_before extracted
 
 # New and resized cells are routed again from fresh guides; every other

@@ -8,6 +8,7 @@ source $flow_dir/common/spares.tcl
 
 load_stage 2_pdn
 read_constraints
+layout_hook top_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every port but the clock gets a buffer. The scan ports' buffers then start

@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+layout_hook top_constraints
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -4,6 +4,18 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
+# Settings of the layout tool beyond OpenROAD's commands stand with the
+# tools, in the file that LAYOUT_HOOKS names. A stage calls them by name.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc layout_hook {name} {
+  if {[info commands ::layout_hook_$name] ne ""} {
+    ::layout_hook_$name
+  }
+}
+
 set design_top     lsw_top
 set timing_corners {slow fast}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
