@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 set design_top     lsw_bank
 set timing_corners {slow fast}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+# The kit's delay cells fall under the bar on its xp cells. Hold repair may
+# use them, because one holds a path back as far as a chain of two or three
+# buffers, at a fraction of their switched load. The line return's 1,024
+# inputs took 3,193 hold buffers, and the bank's 4,637 drew 1.50 mW.
+set hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
 # Floorplan

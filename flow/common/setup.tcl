@@ -113,6 +113,18 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Hold repair may also use the cells that a level names in hold_cells,
+# which stay barred from every other step.
+proc repair_hold {margin} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
 # The extraction reaches the timer only through a SPEF file, read once for
 # each corner.
 proc extract_for_timing {file} {

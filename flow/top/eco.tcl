@@ -46,7 +46,7 @@ report_stage_timing 8_eco_before extracted
 # sign-off, as small changes moved their placement.
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 route_again 8_eco

@@ -19,6 +19,10 @@ proc layout_hook {name} {
 set design_top     lsw_top
 set timing_corners {slow fast}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+# Hold repair resized port buffers into the kit's weak delay cells, whose
+# long wires to the pins then broke the slew limit, so the top keeps to
+# buffers.
+set hold_cells     {}
 
 set bank_master    lsw_bank
 set block_lefs     [list $::env(BANK_VIEWS)/lsw_bank.lef]
