@@ -100,11 +100,9 @@ set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap         {width 0.544 spacing 0.4   pitch 5.4  offset 2.0}
 set sram_m5_strap    {width 0.12  spacing 0.42  pitch 1.08 offset 0.3}
 # Each memory draws about 8.6 mW through its M4 rails. M6 and M7 straps over
-# it carry that to the M8 mesh, which the core's 10.8 um pitch did not. The
-# two quad-store memories stand between VSS bumps 30 um apart, and straps at
-# half the first pitch took their VSS drop from 1.51 to 1.49%.
-set sram_m6_strap    {width 0.288 spacing 0.522 pitch 1.62 offset 0.513}
-set sram_m7_strap    {width 0.544 spacing 0.536 pitch 2.16 offset 0.5}
+# it carry that to the M8 mesh, which the core's 10.8 um pitch did not.
+set sram_m6_strap    {width 0.288 spacing 1.332 pitch 3.24 offset 0.513}
+set sram_m7_strap    {width 0.544 spacing 1.616 pitch 4.32 offset 0.5}
 # The core's M5 straps end this far from each bank's pin edge, so that pins
 # beneath them can leave the bank on M5
 set bank_pin_clearance 1.08
