@@ -140,3 +140,22 @@ lef_1_2_1_3,50a8789,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF view
 p1_recover_power_top,c75ea8d,top,8_eco,,,,,,,P1: repair_timing -recover_power 100 by threshold swaps after the routed setup swap; 47 nets left open and the extraction refused the layout (RCX-0577); stopped (spares_1_3)
 ci_71b018c,71b018c,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 300 s
 d1_sram_grid_top,67b0f93,top,signoff,+23.9,0,+10.3,,0,,D1: register-file grid M6 pitch 1.62 and M7 pitch 2.16; top placed afresh; sign-off slack power ir with the banks' power left out: top own 65.34 mW; VDD 1.44%; VSS 1.43% without the banks (spares_1_3)
+n1_noise_cures_top,97038c9,top,signoff,+33.6,0,+12.5,,,,N1: top repair without the crosstalk cure from release 1.3's bank; load_slew buffers 15485 to 299; power 146.73 mW; VDD 1.395% VDD_WIN 0.833% VSS 1.497% (closure_1_3)
+h1_hold_cells_both,3fed347,both,signoff,+28.1,0,+12.3,,,,H1: delay cells in hold repair at both levels; bank 21.20 mW +99.4/+20.9 ps full sign-off pass; top electrical fails port_buffers on win_pgood (closure_1_3)
+h2_port_buffers_top,7c7ad5b,top,signoff,+31.6,0,+11.6,,,,H2: top keeps port buffers; hold repair resized the l1_rsp_data[879] input buffer to HB2xp67; slew 320.8 ps at hold23545/A against 320 (closure_1_3)
+h3_top_buffers_only,ffe4265,top,signoff,+31.1,0,+11.1,,,,H3: top hold repair keeps to buffers; power 142.81 mW; VDD 1.461% VDD_WIN 0.786% VSS 1.512% (closure_1_3)
+d2_sram_grid_half_pitch,344dc20,top,signoff,+21.2,0,+10.9,,,,D2: register-file M6 and M7 straps at 1.62 and 2.16 um on H3; power 144.34 mW; VDD 1.409% VDD_WIN 0.786% VSS 1.487% (closure_1_3)
+d2_tree_options,344dc20,top,5_cts,,,,,,,the tree's options for late inputs and for useful skew on D2: the tree stage's DEF unchanged (closure_1_3)
+d2_routed_tree_round,344dc20,top,8_eco,+17.7,0,+11.1,,,,a round of the routed tree with 30 ps of useful skew before the routed repair: taken back by the tool at hold -2.2 ps (closure_1_3)
+d2_area_price,344dc20,top,8_eco,+17.8,0,+11.2,,,,a higher price of slack against area in the routed repair: flow slack unchanged (closure_1_3)
+record_d2,c80d364,both,signoff,+21.2,0,+10.9,0,0,,record run of D2 on a clean clone: bank SIGNOFF PASS; top SIGNOFF FAIL on clocks port_skew 83 ps against 50 at u_l1_port.broadcast_q[954] (15 port registers over at SS); project scripts pass; grid change taken back in 00a955f (closure_1_3)
+d2_tree_skew_bound,c80d364,top,5_cts,,,,,,,the tree's skew bounded to 60 ps on D2: same latencies and skew reported at the tree stage; stopped before sign-off (closure_1_3)
+h3_clocks,ffe4265,top,signoff,,,,,,,H3 sign-off clocks check alone: 24 of 24 pass (closure_1_3)
+record_1_3b,00a955f,both,signoff,+31.1,0,+11.1,0,0,5706,make signoff --record on a clean clone: SIGNOFF PASS at both levels; top 142.81 mW VDD 1.461% VDD_WIN 0.786% VSS 1.512%; bank 21.20 mW +99.4/+20.9 ps; every project script passes in 56 min; final DEFs equal H3's (closure_1_3)
+drc_draws_1_3b,ffe4265,both,drc,,,,,0,,four more DRC draws a level (seeds 41 to 44) on layouts equal to record_1_3b: 0 violations at both levels (drc_draws_1_3)
+metal_eco_bank_1_3b,ffe4265,bank,signoff,+99.4,0,+20.9,,0,,metal-only ECO of the closing bank on bench_walk_mask_lost: 5 spares; frozen 0 changes; equiv routing lvs drc timing pass; netlist simulation fails as the case expects (metal_eco_1_3)
+metal_eco_top_1_3b,ffe4265,top,signoff,+16.1,0,+11.1,,,,metal-only ECO of the closing top on bench_stale_request: 12 spares; frozen 0 changes; equiv routing lvs and timing pass (metal_eco_1_3)
+metal_eco_top_d2,344dc20,top,signoff,,,,,,,metal-only ECO of trial D2 on bench_stale_request: sign-off equiv fails at u_l1_port.req_valid_q; flow setup -22.8 ps (metal_eco_1_3)
+handoff_1_3b,fe91ea4,both,handoff,,,,,,,make handoff in the build of record_1_3b: 26 views in 46 s; top from the bank's slow view +27.7 ps against +31.1 at sign-off
+pins_1_2_1_3b,fe91ea4,both,frozen,,,,,,,make pins-1-2 on the layouts of record_1_3b against release 1.2 rebuilt from 8a724ca: ports pins pin_order outline 0 changes at both levels
+lef_1_2_1_3b,fe91ea4,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF views and the hand-off LEF views of record_1_3b: same size and pins at both levels

@@ -33,7 +33,37 @@ top   seed 43       131     0          219,755 in 14 rules                  14 m
 top   seed 44       131     0          214,641 in 14 rules                  9 min
 ===== ============= ======= ========== ==================================== =====
 
-2 What went unchecked
+2 Draws of the closing layouts
+==============================
+
+The layouts of commit 00a955f (record "Release 1.3: top power, drop and
+setup") replaced those above. Their further draws ran in the same way on
+a build of commit ffe4265, whose layout scripts and settings equal those
+of 00a955f and whose final DEFs equal those of the record run
+``record_1_3b`` byte for byte. Sign-off's own draws are those of the
+record run, which the release run made again on the same windows. The
+table below gives the results. The rules in the last column are
+classes that sign-off takes as broken by stock blocks too. Their number
+varies from draw to draw (14 to 16 at the top, against 14 in every draw
+of section 1), since a draw reaches some rules' markers only in some
+windows.
+
+===== ============= ======= ========== ==================================== =====
+Level Draw          Windows Violations Markers in rules stock blocks break  Time
+===== ============= ======= ========== ==================================== =====
+bank  sign-off's    36      0          14,035 in 11 rules
+bank  seed 41       36      0          14,626 in 11 rules                   4 min
+bank  seed 42       36      0          14,249 in 11 rules                   4 min
+bank  seed 43       36      0          14,277 in 11 rules                   4 min
+bank  seed 44       36      0          14,769 in 11 rules                   4 min
+top   sign-off's    131     0          207,380 in 15 rules
+top   seed 41       131     0          211,802 in 16 rules                  12 min
+top   seed 42       131     0          209,542 in 14 rules                  17 min
+top   seed 43       131     0          209,662 in 14 rules                  15 min
+top   seed 44       131     0          207,429 in 15 rules                  10 min
+===== ============= ======= ========== ==================================== =====
+
+3 What went unchecked
 =====================
 
 Each draw is random, so the draws may overlap, and windows that no draw

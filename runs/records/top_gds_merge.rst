@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 Top GDS: the bank drawn as its own GDS, the register files as black boxes
-=====================================================================
+=========================================================================
 
 1 Cause
 =======
