@@ -718,22 +718,27 @@ free while all its inputs but the clock are on its tie-low net.
 
 The outlines, pins and channels are those of release 1.2, and sign-off's
 frozen check finds no change of ports, pins, pin order or outline at
-either level (``make pins-1-2``). The table below compares the record
-run of release 1.3 (``record_1_3``, commit 594b919) with release 1.2.
+either level (``make pins-1-2``). The table below compares release
+1.2 with release 1.3's first sign-off (``record_1_3``, commit 594b919)
+and its closing one (``record_1_3b``, commit 00a955f).
 
-=============================== ============ ============
-Figure                          Release 1.2  Release 1.3
-=============================== ============ ============
-Bank utilisation, placed        49.4%        49.9%
-Bank cell area, final           3,847 um2    3,918 um2
-Top cell area, final            7,189 um2    7,334 um2
-Widest top channel              11.99 um     11.99 um
-Bank power                      22.28 mW     22.48 mW
-Top power                       152.75 mW    154.79 mW
-=============================== ============ ============
+=============================== ============ ============ ============
+Figure                          Release 1.2  record_1_3   record_1_3b
+=============================== ============ ============ ============
+Bank utilisation, placed        49.4%        49.9%        49.9%
+Bank cell area, final           3,847 um2    3,918 um2    3,706 um2
+Top cell area, final            7,189 um2    7,334 um2    5,706 um2
+Widest top channel              11.99 um     11.99 um     11.99 um
+Bank power                      22.28 mW     22.48 mW     21.20 mW
+Top power                       152.75 mW    154.79 mW    142.81 mW
+=============================== ============ ============ ============
 
 The spares draw little power themselves: the registers outside the
 units, the 45 spare flip-flops among them, draw 0.05 mW at the top in
-the power report of ``record_1_3``. The rest of
-the rise comes from the placement and repair, which moved with the
-groups (record "Release 1.3: spare cell groups in both levels").
+the power report of ``record_1_3``. The rest of the rise in
+``record_1_3`` came from the placement and repair, which moved with
+the groups (record "Release 1.3: spare cell groups in both levels").
+The fall in ``record_1_3b`` comes from the top's repair, which no
+longer buffers the nets into and over the banks against crosstalk, and
+from delay cells in the bank's hold repair (record "Release 1.3: top
+power, drop and setup").

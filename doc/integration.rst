@@ -28,7 +28,7 @@ Figures that come from the repository's own files are those of the
 commit that the README names for the release. Each figure measured on
 the layouts or the netlists names the run that gave it. The record run
 of release 1.3 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
-clone of commit 594b919 (run ``record_1_3``). Older figures that no
+clone of commit 00a955f (run ``record_1_3b``). Older figures that no
 later run has replaced name the run of release 1.1, ``make signoff`` at
 commit d59c32b.
 
@@ -86,15 +86,15 @@ took 78 s with the same results.
 The top was also timed in func at the slow corner from the bank's
 hand-off Liberty view in place of its netlist. The table below compares
 that with the top's sign-off in the record run of release 1.3
-(``record_1_3``); ``make handoff`` ran on a build whose final DEFs equal
-that run's, and wrote 26 views in 32 s. Both figures rest on the
-register files' typical views and are estimates.
+(``record_1_3b``); ``make handoff`` ran in that run's build and wrote
+26 views in 46 s. Both figures rest on the register files' typical
+views and are estimates.
 
 ============================== ============ =============================================
 Timing                         Setup slack  Worst path
 ============================== ============ =============================================
-Top with the bank's Liberty    +10.8 ps     l1_req_gnt to clockgate$_27/ENA
-Sign-off of the top            +11.0 ps     l1_req_gnt to u_l1_port.stage_used_q
+Top with the bank's Liberty    +27.7 ps     l1_req_gnt to clockgate$_27/ENA
+Sign-off of the top            +31.1 ps     l1_req_gnt to clockgate$_27/ENA
 ============================== ============ =============================================
 
 The difference comes from the hand-off constraints, which hold one port
@@ -271,28 +271,30 @@ the straps of every layer and the reasons for them.
 
 The drop budget is 3% of the supply at 1.25 times peak power, of which
 each bank takes 0.6% and the top 1.8%. The table below gives the static
-drop at peak from the record run of release 1.2 (``make signoff`` at
-commit 1d5ef36), which the release run of commit 8a724ca reproduced,
-with ideal supplies at the bumps for the top and at the M6 supply pins
-for the bank.
+drop at peak from the record run of release 1.3 (``record_1_3b``), with
+ideal supplies at the bumps for the top and at the M6 supply pins for
+the bank.
 
 ======== ======= ====== ====== ======
 Level    Net     Drop   Limit  Result
 ======== ======= ====== ====== ======
-lsw_bank VDD     0.25%  0.6%   pass
+lsw_bank VDD     0.23%  0.6%   pass
 lsw_bank VSS     0.23%  0.6%   pass
-lsw_top  VDD     1.53%  1.8%   pass
-lsw_top  VDD_WIN 0.83%  1.8%   pass
-lsw_top  VSS     1.50%  1.8%   pass
+lsw_top  VDD     1.46%  1.8%   pass
+lsw_top  VDD_WIN 0.79%  1.8%   pass
+lsw_top  VSS     1.51%  1.8%   pass
 ======== ======= ====== ====== ======
 
 Peak draw is the workload run's steady window of full-rate sorting, in
-which the top drew 152.75 mW in func at the typical corner, with each
-bank counted at the 22.28 mW of its own run (release 1.1: 196.6 and
-33.1 mW). The saving comes from the clock gate behind each register
-file port, which pulses the port's clock only in a cycle that enables
-the port, and at every edge in scan shift. The bank's drop and the
-top's add up to 1.78% at most, within the 2.4% of the budget at peak.
+which the top drew 142.81 mW in func at the typical corner, with each
+bank counted at the 21.20 mW of its own run (release 1.2: 152.75 and
+22.28 mW, release 1.1: 196.6 and 33.1 mW). Release 1.2 put a clock gate
+behind each register file port, which pulses the port's clock only in a
+cycle that enables the port, and at every edge in scan shift. Release
+1.3 took out the top's buffering against crosstalk on the nets into and
+over the banks and gave the bank's hold repair delay cells (record
+"Release 1.3: top power, drop and setup"). The bank's drop and the
+top's add up to 1.74% at most, within the 2.4% of the budget at peak.
 
 Both levels gave SIGNOFF PASS in that run, with the drop check
 passing.
@@ -567,22 +569,27 @@ shift     scan_en = 1, scan_mode = 1, win_pgood = 1       clk and ring_clk 10 ns
 
 The table below gives the worst slack of the routed block in every mode,
 from the top's sign-off and from flat timing across both levels, both
-in the record run of release 1.3 (``record_1_3``, commit 594b919).
+in the record run of release 1.3 (``record_1_3b``, commit 00a955f).
 
 =============================== ============ ===========================
 Figure                          Slack        Run
 =============================== ============ ===========================
-Top setup, SS                   +11.0 ps     Top sign-off
-Top hold, FF                    +10.1 ps     Top sign-off
-Flat setup, SS                  +12.8 ps     ``make flat-timing
+Top setup, SS                   +31.1 ps     Top sign-off
+Top hold, FF                    +11.1 ps     Top sign-off
+Flat setup, SS                  +29.3 ps     ``make flat-timing
                                              FLAT_STAGE=final``
-Flat hold, FF                   +10.1 ps     ``make flat-timing
+Flat hold, FF                   +9.6 ps      ``make flat-timing
                                              FLAT_STAGE=final``
 =============================== ============ ===========================
 
 The top's setup slack lies on the grant's paths from ``l1_req_gnt`` to
-the L1 port's staging registers, and misses the bound that release 1.3
-set itself (+22.1 ps), though not sign-off's limit.
+the L1 port's registers 120 um into the spine, and moves by 10 to 20 ps
+with small changes of the placement.
+
+The layout flow does not repair crosstalk, and sign-off's timing has no
+crosstalk term. The long nets of the line broadcast and the bank ports
+run over the banks on M7 and into the banks' pins with the edges that
+slew repair leaves them (at most 320 ps at the slow corner).
 
 9 Spare cells and metal-only fixes
 ==================================
@@ -601,20 +608,20 @@ level lists every group with its grid point and place in
 ``reports/lsw_LEVEL.spares.rpt`` beside the final database. The table
 below gives one group.
 
-========================= ===== ==========================================
-Cells                     Count Use
-========================= ===== ==========================================
-INVx1                     2     Inverters
-BUFx2                     1     Buffer
-NAND2x1, NOR2x1           1, 1  Two-input gates
-AND2x2, OR2x2             1, 1  Two-input gates
+========================= ====== ==========================================
+Cells                     Count  Use
+========================= ====== ==========================================
+INVx1                     2      Inverters
+BUFx2                     1      Buffer
+NAND2x1, NOR2x1           1, 1   Two-input gates
+AND2x2, OR2x2             1, 1   Two-input gates
 AO21x1, AO32x1, OA332x1   1 each AND-OR and OR-AND gates
-OAI22x1                   1     Inverting OR-AND gate
-XOR2x2                    1     Exclusive OR
-SDFHx1                    1     Scan flip-flop, clocked from the tree
-TIELOx1                   1     Holds every input of the group low
-TIEHIx1                   1     Constant one for a fix, output open
-========================= ===== ==========================================
+OAI22x1                   1      Inverting OR-AND gate
+XOR2x2                    1      Exclusive OR
+SDFHx1                    1      Scan flip-flop, clocked from the tree
+TIELOx1                   1      Holds every input of the group low
+TIEHIx1                   1      Constant one for a fix, output open
+========================= ====== ==========================================
 
 Every cell is of the RVT flavour. Each group has its own tie-low net
 (``spare_cCCrRR_lo``), and every output is open. A spare is free while
@@ -667,7 +674,9 @@ The block does not guarantee the following:
 * Scan capture. Only the shift has been simulated, and no timing mode
   has ``scan_en`` at 0 with ``scan_mode`` at 1.
 * Margin beyond the sign-off figures. The top's VSS drop is 0.29% under
-  its limit, its setup slack +11.0 ps and its hold slack +10.1 ps.
+  its limit, its setup slack +31.1 ps and its hold slack +11.1 ps.
+* Crosstalk. No step of the flow or of sign-off judges coupling noise or
+  its delay, on the nets over and into the banks or elsewhere.
 * The register files. Their Liberty views are typical only and derated
   by 10%, so every figure that rests on them is an estimate, and both
   GDS files hold them as empty cells.
