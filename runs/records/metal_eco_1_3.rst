@@ -191,19 +191,78 @@ bench_ready_during_reset.patch    12 spares, routed with no violation, but
 None of these was taken to sign-off. The top therefore stays qualified
 on every required check but slack, with the stale-request case above.
 
-7 Open and unchecked
+7 The closing layouts
+=====================
+
+The layouts of commit 00a955f (record "Release 1.3: top power, drop and
+setup") replaced those of sections 3 and 4, and both levels were
+qualified again with the same cases, on a build of commit ffe4265 whose
+final DEFs equal those of the record run ``record_1_3b``. The stage
+itself did not change. A trial top with a denser grid over the register
+files (D2, since taken back) also had its case run: the stage's patch
+there reused a net for the request valid's logic that was not
+equivalent, and sign-off's equivalence check failed on
+``u_l1_port.req_valid_q``, with setup at -22.8 ps in the flow. The
+table below gives the qualification on the closing layouts.
+
+================================ ==================== ====================
+Figure                           lsw_bank             lsw_top
+================================ ==================== ====================
+Spares used                      5                    12
+Nets routed again (stage)        14                   33
+Longest new net                  62.73 um (new flop)  60.10 um (AND2 output)
+Longest net routed again         110.99 um            113.48 um
+Flow setup, release to ECO       +98.9 to +98.9 ps    +27.7 to +6.6 ps
+Flow hold, release to ECO        +21.0 to +21.0 ps    +11.5 to +11.5 ps
+Sign-off setup, release to ECO   +99.4 to +99.4 ps    +31.1 to +16.1 ps
+Sign-off hold, release to ECO    +20.9 to +20.9 ps    +11.1 to +11.1 ps
+================================ ==================== ====================
+
+Each check ran alone, as in section 4. Verdict lines:
+
+::
+
+    lsw_bank_metal_eco
+    PASS  frozen       5 of 5 items passed      (base_layers, ports, pins, pin_order, outline: 0 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc
+
+    lsw_top_metal_eco
+    PASS  frozen       5 of 5 items passed      (base_layers, ports, pins, pin_order, outline: 0 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc
+          (8 passed; setup_slack_ns=0.016057 hold_slack_ns=0.01105)
+
+The netlist simulation of each ECO'd level fails with the case's
+expected message, as in section 4:
+
+::
+
+    METAL ECO SIM PASS: +test=workload: ERROR at 11618.000 ns: final drain: 128 quads still held and 0 offers waiting after 6000 cycles
+    METAL ECO SIM PASS: +test=railloss: ERROR at 1222.500 ns: after the rail loss: line 18dc382ee requested 2 times for 1 entries
+
+8 Open and unchecked
 ====================
 
-- The top misses setup by 24.4 ps at sign-off. Spare cells are x1 RVT
+- On the layouts of the first sign-off the top missed setup by 24.4
+  ps. On the closing layouts the same case holds +16.1 ps, because the
+  grant's paths hold +31.1 ps there, not +11.0. Spare cells are x1 RVT
   and lie 22 to 27 um apart, so a patch on the top's few-slack paths
-  costs more than they hold. Three other top cases did not help
+  costs 15 to 35 ps of them. Three other top cases did not help
   (section 6): the spare choice takes the nearest spare to the cone's
   pins one cell at a time, and can string a chain far from its
   register, and the comparison can call a whole state register's logic
   new.
-- Values over random words found the logic of every case. Where they
-  could not tell two functions apart, a wrong reuse would show only at
-  sign-off's equivalence check.
+- Values over random words found the logic of every case on the
+  release layouts. On trial D2 they did not tell two functions apart,
+  and the patch reused a net that sign-off's equivalence check refused
+  (section 7). Such a wrong reuse shows only at that check.
 - Not exercised by a case: removed registers kept in their chains,
   clock roots other than the spare's own, constants from a group's tie
   cells, the stop on a clock pin change (the reach stop came first in
@@ -211,5 +270,6 @@ on every required check but slack, with the stale-request case above.
 - Sign-off's DRC ran on its default draw of windows (bank 36 of 98,
   top 131 of 651).
 - Release 1.3's layouts were rebuilt three times while this stage was
-  qualified. The figures above are from the final databases whose
-  digests the stages' stamps record.
+  qualified, and again for the closing layouts (section 7). The
+  figures are from the final databases whose digests the stages'
+  stamps record.
