@@ -159,3 +159,5 @@ metal_eco_top_d2,344dc20,top,signoff,,,,,,,metal-only ECO of trial D2 on bench_s
 handoff_1_3b,fe91ea4,both,handoff,,,,,,,make handoff in the build of record_1_3b: 26 views in 46 s; top from the bank's slow view +27.7 ps against +31.1 at sign-off
 pins_1_2_1_3b,fe91ea4,both,frozen,,,,,,,make pins-1-2 on the layouts of record_1_3b against release 1.2 rebuilt from 8a724ca: ports pins pin_order outline 0 changes at both levels
 lef_1_2_1_3b,fe91ea4,both,lef,,,,,,,runs/lef_compare.py on release 1.2's LEF views and the hand-off LEF views of record_1_3b: same size and pins at both levels
+ci_18bc097,18bc097,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 337 s
+release_1_3b,fe91ea4,both,signoff,+31.1,0,+11.1,0,0,5706,make signoff --release on a second clean clone: SIGNOFF PASS lsw_bank 29 checks and lsw_top 30 checks; every project script passes in 38 min; final DEFs equal record_1_3b's byte for byte
