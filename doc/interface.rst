@@ -415,11 +415,12 @@ the table below, where RO marks a read-only field.
      - ``test=ring``, ``test=reset`` ("ring read of ID")
 
 STATUS is synchronized from ``clk`` and may lag the block's state by up
-to 3 ``ring_clk`` cycles. A write to CTRL reaches the ``clk`` logic
-within 8 ``ring_clk`` cycles. Writes reach it in order, but a value
-that is overwritten before its transfer starts may never be applied,
-so only the last value written is certain to take effect. The reset
-value of CTRL is its value after ``ring_rst_n``.
+to 3 ``ring_clk`` cycles. For 3 ``ring_clk`` cycles after
+``ring_rst_n``, STATUS may read its reset value. A write to CTRL
+reaches the ``clk`` logic within 8 ``ring_clk`` cycles. Writes reach it
+in order, but a value that is overwritten before its transfer starts
+may never be applied, so only the last value written is certain to take
+effect. The reset value of CTRL is its value after ``ring_rst_n``.
 
 ``test=ring`` reads every unlisted address and writes three of them
 and both read-only registers, and the ring monitor compares each read.
@@ -483,7 +484,10 @@ The table gives the effect of each reset when it is asserted alone.
        arriving during the reset are dropped. The clk logic keeps the
        values it last applied, and traffic continues. A CTRL write
        after the reset reaches the clk logic as usual. A CTRL write in
-       the last 8 ring_clk cycles before the reset may be lost.
+       the last 8 ring_clk cycles before the reset may be lost. A
+       ring_rst_n while the reload after rst_n is under way leaves the
+       clk copy with either the value from before the ring reset or the
+       default.
      - ``test=reset``, in window and in bypass traffic ("window traffic
        across ring_rst_n", "bypass kept after ring_rst_n", "window
        after ring_rst_n in bypass"). A packet arrives in every
@@ -494,10 +498,13 @@ The table gives the effect of each reset when it is asserted alone.
        cycles before the reset and requires bypass to be kept ("CTRL
        write of 0")
 
-While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
-``l1_req_valid`` are low and ``win_off_ok`` is high. The reset monitor
-checks the first three from the second cycle of every reset ("during
-rst_n (cycle"), and ``make resetx`` checks all four from the second.
+From the first ``clk`` edge at which ``rst_n`` is low, ``in_ready``,
+``out_valid`` and ``l1_req_valid`` are low, and from the second
+``win_off_ok`` is high, until ``rst_n`` rises. In every reset the reset
+monitor samples the first three at each ``clk`` edge from the second at
+which ``rst_n`` is low, before that edge updates them ("during rst_n
+(cycle"). ``make resetx`` checks all four at the falling edge after
+each ``clk`` edge from the second at which ``rst_n`` is low.
 ``test=reset`` offers a quad in every cycle of each ``rst_n`` pulse, the
 power-up reset included.
 
@@ -561,9 +568,11 @@ block enters window mode. Bypass quads are accepted from the fall of
 256-cycle wait or the 64-cycle count ends the restart, and
 ``win_off_ok`` rises again. A CTRL.window of 0 from the start of the
 bank reset on is taken once the block has entered window mode, which
-then switches back to bypass. A ``win_pgood`` fall during the bank
-reset or the clamp delay sends the restart back to its 64-cycle count,
-with no error.
+then switches back to bypass. ``in_ready`` may be high for one cycle as
+the block enters window mode, and a quad taken then is served in window
+mode before the switch. A ``win_pgood`` fall during the bank reset or
+the clamp delay sends the restart back to its 64-cycle count, with no
+error.
 
 The power monitor rejects a line request or window mode before the
 wait, the count, the bank reset and the clamp delay have passed
@@ -770,7 +779,10 @@ any order the block produces is correct, and a test must accept it.
      - ``test=modes`` during the wait ("restart cancelled") and during
        the count ("CTRL.window = 0 during the restart's count")
    * - CTRL.window = 0 from a restart's bank reset until window mode
-     - Taken once the block enters window mode, which then switches back
+     - Taken once the block enters window mode, which then switches back.
+       in_ready may be high for one cycle as the block enters window
+       mode, and a quad taken then is served in window mode before the
+       switch
      - ``test=modes``, written in the drain of bypass quads
        ("CTRL.window = 0 after the restart's wait")
    * - win_pgood fall in a restart before the clamps open
@@ -888,8 +900,8 @@ in ``test=reset``.
      - "out_valid fell before the transfer", "output changed before its
        transfer"
    * - Reset monitor
-     - in_ready, out_valid and l1_req_valid from the second cycle of
-       rst_n, in_ready until the reload, and every quad that leaves
+     - in_ready, out_valid and l1_req_valid at each clk edge from the
+       second at which rst_n is low, in_ready until the reload, and every quad that leaves
        against the data of L1 returns offered during rst_n
      - "during rst_n (cycle", "in_ready rose", "in_ready still low",
        "unknown control output", "data of an L1 return offered during

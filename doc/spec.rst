@@ -115,9 +115,11 @@ the rail.
 Each bank owns a 4-entry staging FIFO in the top, which holds the line
 address, slot and node count of a closed line. The bank starts with 4
 issue credits, and the top returns one with ``iss_credit`` for each line
-it takes from the FIFO. An arbiter chooses round-robin among the FIFO
-heads. Because the grant arrives late in the cycle (section 6.1), the
-request register's next state is prepared for both outcomes, and ``l1_req_gnt``
+it takes from the FIFO. A line leaves the FIFO, and its credit returns,
+when it is loaded into the request register, so while the L1 refuses a
+bank has at most five lines issued. An arbiter chooses round-robin
+among the FIFO heads. Because the grant arrives late in the cycle
+(section 6.1), the request register's next state is prepared for both outcomes, and ``l1_req_gnt``
 drives only the select of that multiplexer and the enables of this unit.
 Every other unit sees a registered grant. After a grant of a line with k
 nodes, no request is presented for k-1 cycles. In bypass mode the
@@ -189,14 +191,15 @@ registers. The clock gate ``u_bank_cg`` stops the clock of all four
 banks, and its test enable is ``scan_en``.
 
 A rail loss is a ``win_pgood`` fall while the clamps are open, that is
-from the end of the bank reset in a restart until the clamps close for
-a switch to bypass. During the wait of a restart, a low ``win_pgood``
-or ``win_rail_on`` only restarts the power-good count (interface, section 5.3). After a rail loss
-the power control flushes the window entries of the front end and the
-L1 staging, starts the gather's sweep, sets the sticky error, and
-enters the off state with ``win_off_ok`` high once the sweep ends. The
-clamps open only after the bank reset has been released and the bank's
-registered reset and output registers have settled (two cycles).
+from the opening of the clamps, two cycles after the bank reset ends in
+a restart, until they close for a switch to bypass. During the wait of
+a restart, a low ``win_pgood`` or ``win_rail_on`` only restarts the
+power-good count (interface, section 5.3). After a rail loss the power
+control flushes the window entries of the front end and the L1 staging,
+starts the gather's sweep, sets the sticky error, and enters the off
+state with ``win_off_ok`` high once the sweep ends. The clamps open
+only after the bank reset has been released and the bank's registered
+reset and output registers have settled (two cycles).
 
 2.8 Ring
 --------
@@ -419,7 +422,9 @@ u_payload      The egress pops a quad, with its tag as the address
 asynchronous reset, because no ASAP7 scan flip-flop has one. The bank's
 ``rst_n`` is a top register, held while the rail is off and through
 the restart's bank reset (interface, section 5.3), and the bank
-registers it once before use.
+registers it once before use. The bank's ports take nothing in the
+first cycle after its ``rst_n`` rises, so an entry offered then is
+dropped and returns no ``ins_credit``.
 
 Timing is signed off in the modes below, whose names the constraints and
 the limits share. The bank has no clamp, so it is timed in func and
