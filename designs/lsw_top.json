@@ -73,7 +73,10 @@
       "+test=railloss",
       "+test=reset",
       "+test=ring",
-      "+test=release"
+      "+test=release",
+      "+test=resetsweep",
+      "+test=ringsweep",
+      "+test=pgoodedge"
     ]
   },
   "spec": "doc/spec.rst",
