@@ -221,7 +221,7 @@ if {![llength $core_first_stages] || ![llength $ring_first_stages] || [llength $
   error "lsw_top.sdc: synchronizer stages or the CTRL hold registers not found"
 }
 
-# The CTRL request toggle enters clk through a synchronizer. The bound keeps
+# The CTRL request enters clk through a synchronizer. The bound keeps
 # its wire short, and hold between the two clocks has no meaning.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_first_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
@@ -233,7 +233,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
 set_max_delay 1000 -ignore_clock_latency -from $ctrl_hold -to [get_clocks clk]
 set_false_path -hold -from $ctrl_hold -to [get_clocks clk]
 
-# The CTRL acknowledge and reload toggles and the STATUS bits enter ring_clk
+# The CTRL acknowledge, the reload request and the STATUS bits enter ring_clk
 # through synchronizers, bounded in the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_first_stages
 set_false_path -hold -from [get_clocks clk] -to $ring_first_stages

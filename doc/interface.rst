@@ -457,9 +457,10 @@ The table gives the effect of each reset when it is asserted alone.
        and is reloaded from the ring register after rst_n rises, and
        in_ready stays low until the reload lands (at most 8 ring_clk
        cycles after both resets have ended). After rst_n the clk copy
-       takes only the transfer that the ring side starts for the
-       reload. A transfer that was under way at rst_n is acknowledged
-       and dropped. No restart begins before the reload. The ring
+       takes only a transfer that the ring side started for the
+       reload. A write transfer that was under way at rst_n is
+       acknowledged and dropped. Another rst_n during the reload starts
+       the reload again. No restart begins before the reload. The ring
        registers keep their values. Returns on the L1 channel are
        ignored during rst_n.
      - ``test=reset``, in window and in bypass traffic, with a quad
@@ -478,7 +479,21 @@ The table gives the effect of each reset when it is asserted alone.
        of the CTRL handshake set, and requires win_off_ok to stay high
        until the reload ("restart began before the configuration
        reload"). Release 1.0 takes that request bit after rst_n as a
-       new transfer and fails the pass ("in_ready rose")
+       new transfer and fails the pass ("in_ready rose").
+       ``test=resetsweep`` gives a second rst_n of 4 cycles 0 to 60
+       cycles after a first one, which starts at each of the ten clk
+       positions in a ring_clk period, in window mode with CTRL.window
+       at 1 and in bypass with 0. ``test=ringsweep`` holds ring_rst_n
+       4 ring_clk cycles across an rst_n and gives a second rst_n 0 to
+       40 cycles after ring_rst_n ends. Each case runs three times,
+       the third after a CTRL write of the value in place, so that the
+       second pulse meets the CTRL handshake in both states. in_ready
+       must rise within 8 ring_clk and 2 clk cycles of the end of the
+       last reset ("so the CTRL reload did not land"). With
+       CTRL.window at 1 win_off_ok must then fall after its hold
+       ("win_off_ok still high"), and with 0 it must stay high for 456
+       cycles ("win_off_ok fell"). Each message names the case ("gap",
+       "cycles after ring_rst_n")
    * - ring_rst_n
      - The ring node and CTRL return to their defaults, and packets
        arriving during the reset are dropped. The clk logic keeps the
@@ -563,7 +578,8 @@ It then counts 64 consecutive cycles in which ``win_rail_on`` and
 either is low. The bank clocks then run with the bank reset held for
 16 cycles, and the clamps open two cycles after the reset ends. Ingress
 then stops accepting quads until every bypass quad has left, and the
-block enters window mode. Bypass quads are accepted from the fall of
+block enters window mode, at the earliest in the second cycle after
+the clamps open. Bypass quads are accepted from the fall of
 ``win_off_ok`` until the clamps open. A CTRL.window of 0 during the
 256-cycle wait or the 64-cycle count ends the restart, and
 ``win_off_ok`` rises again. A CTRL.window of 0 from the start of the
@@ -572,7 +588,7 @@ then switches back to bypass. ``in_ready`` may be high for one cycle as
 the block enters window mode, and a quad taken then is served in window
 mode before the switch. A ``win_pgood`` fall during the bank reset or
 the clamp delay sends the restart back to its 64-cycle count, with no
-error.
+error. A fall is placed by the ``clk`` cycle in which the pin falls.
 
 The power monitor rejects a line request or window mode before the
 wait, the count, the bank reset and the clamp delay have passed
@@ -585,6 +601,17 @@ dip"). It also ends a restart during its wait ("restart cancelled") and
 during its count ("CTRL.window = 0 during the restart's count"). For the
 count, ``win_rail_on`` falls for 4 cycles in every 32, so that the count
 cannot end while the write reaches ``clk``, and ``win_off_ok`` must rise.
+
+``test=pgoodedge`` lowers ``win_pgood`` for 6 cycles in a restart, once
+in each cycle from F+318 to F+346 and once 200 ps into F+337 and into
+F+338, where F is the first cycle with ``win_off_ok`` low, so the clamps
+open in F+338. A fall before F+338 must keep ``win_off_ok`` low until
+window mode ("before the clamps open: win_off_ok became 1") and leave
+STATUS.rail_lost clear ("before the clamps open, window with no
+rail_lost"), and the power monitor requires the 64-cycle count to start
+again ("window mode with the rail good for"). A fall from F+338 on must
+start the sweep ("after the clamps opened: no rail-loss sweep") and set
+STATUS.rail_lost ("after the clamps opened, rail_lost and bypass").
 
 ``test=modes`` and ``test=railloss`` offer a quad in every cycle of a
 restart with the rail up, and stall the filter before the clamps open,
@@ -611,8 +638,9 @@ reset").
 -------------
 
 A rail loss is a fall of ``win_pgood`` while the clamps are open, from
-two cycles after the bank reset ends in a restart until the clamps
-close for a switch to bypass. The clamps close at once from the pin.
+their opening, two cycles after the bank reset ends in a restart, until
+they close for a switch to bypass, at the end of the cycle after the
+drain ends. The clamps close at once from the pin.
 Texel words captured from the banks in the last two cycles are
 discarded, every lane still waiting for a bank is completed with zero
 texels, the L1 staging is flushed, line returns still to come are
@@ -649,7 +677,13 @@ allows one request for a line that no held quad needs ("second stale
 line request", "after the rail loss:"). ``test=railloss`` reads STATUS
 in the sweep ("switching during the rail-loss sweep") and
 STATUS.rail_lost after the losses ("after rail loss 1", "rail_lost
-holds"), and waits for each restart ("restart after rail loss 1").
+holds"), and waits for each restart ("restart after rail loss 1"). ``test=pgoodedge`` also writes CTRL.window = 0 with one complete
+quad held at the stalled filter, which takes it in cycle D and so ends
+the drain. Without a fall ``win_off_ok`` must rise in D+5 ("win_off_ok
+rose in cycle"). A fall of 6 cycles in D-4 to D+1 must set
+STATUS.rail_lost ("clamps still open, rail_lost"), and one in D+2 to
+D+4 must leave it clear with ``win_off_ok`` rising in D+5 ("clamps
+closed, no rail_lost").
 ``make powerdown`` checks that the clamps keep unknown values out of
 the top, and its self-tests with the clamps removed, and with the loss
 ignored in the drain of a restart, must fail. A line request torn by the
@@ -855,7 +889,7 @@ The table gives the figure and check of each rate.
 8.1 Checks
 ----------
 
-The self-checking testbench (``tests/lsw_tb.sv``) runs twelve times in
+The self-checking testbench (``tests/lsw_tb.sv``) runs fifteen times in
 sign-off's bench check, on the release's RTL (``rtl/`` with the patches
 of ``eco/``), and each run is named as sign-off prints it
 (``test=directed``, or ``test=random,seed=1,latency=4``). A rule counts

@@ -201,28 +201,46 @@ state with ``win_off_ok`` high once the sweep ends. The clamps open
 only after the bank reset has been released and the bank's registered
 reset and output registers have settled (two cycles).
 
+The synchronized ``win_pgood`` shows a fall two cycles after the pin,
+so the power control judges it against a copy of the clamp register
+delayed by two cycles, that is against the clamps of the cycle in
+which the pin fell. A fall judged as before the opening sends the
+restart back to its count and clears the delayed copy, so that the
+same fall is not taken again as a rail loss. The block enters window
+mode no earlier than the second cycle after the clamps open, once the
+cycle of the opening has been judged, so no quad enters the window
+ahead of a fall that is no rail loss.
+
 2.8 Ring
 --------
 
 The ring node and the registers run on ``ring_clk``. The clk copy of
-CTRL is updated through a toggle handshake. The ring side holds the
-register values stable and flips a request bit, and the clk side
-synchronizes the bit, captures the values and flips an acknowledge bit
-back. A write to CTRL starts a transfer, and so does a request from the
-clk side after ``rst_n``. During ``ring_rst_n`` the request bit is
-loaded from the synchronized acknowledge bit rather than cleared, so
-that the ring reset alone never presents a transfer to the clk side.
-STATUS bits are level signals and each has its own synchronizer into
-``ring_clk``.
+CTRL is updated through a four-phase handshake. The ring side loads the
+held value and raises a request, the clk side synchronizes the request
+and captures the value as it sees the request rise, and its
+acknowledge follows the synchronized request. The ring side lowers the
+request once it sees the acknowledge, and starts the next transfer only
+when it sees the acknowledge low again. The held value therefore
+changes only as the request rises, at least one ``ring_clk`` period
+after it last fell. A write to CTRL starts a transfer. STATUS bits are
+level signals and each has its own synchronizer into ``ring_clk``.
 
-From release 1.1 the ring side also marks the transfer that serves the
-clk side's reload request. The mark is a reload bit held with the
-value, and it changes only with the request bit, or while no transfer
-is under way and no reload is asked for. While the reload is pending,
-the clk side acknowledges every transfer but applies only the marked
-one. This is needed because ``rst_n`` clears the acknowledge bit, so a
-request bit flipped before the reset can arrive after it and present an
-old value. The ring side starts no transfer during ``ring_rst_n``.
+The clk side asks for its reload with a level, raised by ``rst_n`` and
+lowered when the reload lands, which the ring side synchronizes. Every
+transfer that the ring side starts while it sees this level carries a
+reload mark, held with the value. While the reload is pending, the clk
+side applies only a marked transfer, and any other is acknowledged and
+dropped, so a write transfer under way at ``rst_n`` cannot stand in for
+the reload. ``rst_n`` clears the clk side's synchronized request together
+with its acknowledge, so a request that is still high after the reset
+is seen to rise again and taken. The acknowledge rises only after a
+capture, so the ring side never lowers a request that the clk side has
+not taken.
+The ring side needs no record of a reload that it has served, because
+the level stays high until a marked transfer lands. ``ring_rst_n``
+lowers the request and clears the pending write, but the held value and
+mark keep their values, and the ring side starts no transfer during the
+reset.
 
 3 Bank
 ======

@@ -92,23 +92,29 @@ module lsw_power_ctl (
   state_t     state_q;
   state_t     state_next;
   logic [8:0] count_q;
-  logic       clamps_open;
+  logic       clamp_q;
+  logic [1:0] opened_q;
   logic       starting;
   logic       loss;
+  logic       dip;
   logic       rail_good;
 
-  // A rail loss is a power-good fall while the clamps are open. Before
-  // they open, a fall only sends the restart back to its count.
-  assign clamps_open = (state_q == DRAIN_BYPASS) || (state_q == WINDOW) || (state_q == DRAIN_WINDOW);
-  assign starting    = (state_q == BANK_RESET) || (state_q == OPENING);
-  assign loss        = clamps_open && !pgood_sync;
-  assign rail_good   = rail_on_sync && pgood_sync;
+  // A rail loss is a power-good fall while the clamps are open, and a fall
+  // before they open only sends the restart back to its count. The fall
+  // reaches pgood_sync two cycles after the pin, so it is judged against
+  // the clamp register of two cycles before. Window mode waits for that
+  // judgement of the opening, so a quad never enters the window ahead of
+  // a fall that is no rail loss.
+  assign starting  = (state_q == BANK_RESET) || (state_q == OPENING) || (state_q == DRAIN_BYPASS);
+  assign loss      = opened_q[1] && !pgood_sync;
+  assign dip       = starting && !opened_q[1] && !pgood_sync;
+  assign rail_good = rail_on_sync && pgood_sync;
 
   always_comb begin
     state_next = state_q;
     if (loss) begin
       state_next = LOST;
-    end else if (starting && !pgood_sync) begin
+    end else if (dip) begin
       state_next = WAIT_RAIL;
     end else begin
       case (state_q)
@@ -142,7 +148,7 @@ module lsw_power_ctl (
           end
         end
         DRAIN_BYPASS: begin
-          if (block_empty) begin
+          if (block_empty && opened_q[0]) begin
             state_next = WINDOW;
           end
         end
@@ -221,7 +227,6 @@ module lsw_power_ctl (
   // Always-on control registers
   // ==========================================================================
 
-  logic clamp_q;
   logic rail_lost_q;
   logic window_q;
   logic busy_q;
@@ -229,6 +234,7 @@ module lsw_power_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clamp_q           <= 1'b1;
+      opened_q          <= 2'b00;
       bank_clock_enable <= 1'b0;
       bank_rst_n        <= 1'b0;
       win_off_ok        <= 1'b1;
@@ -237,6 +243,12 @@ module lsw_power_ctl (
       busy_q            <= 1'b0;
     end else begin
       clamp_q           <= !((state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW));
+      // a fall that has been acted on is not judged again
+      if (loss || dip) begin
+        opened_q <= 2'b00;
+      end else begin
+        opened_q <= {opened_q[0], !clamp_q};
+      end
       bank_clock_enable <= (state_next == BANK_RESET) || (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE);
       bank_rst_n        <= (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE) || (state_next == STOP_CLOCK);
       win_off_ok        <= (state_next == OFF);

@@ -107,14 +107,16 @@ module lsw_ring (
   // CTRL handshake, ring side
   // ==========================================================================
 
-  // The request toggle and held value survive ring_rst_n, so a ring reset
-  // alone never changes what the clk side applies. The reset only aligns
-  // the toggle with the synchronized acknowledge.
+  // Four-phase handshake: the request rises with a held value and falls
+  // once the acknowledge is seen, and a new transfer starts only when
+  // both are low. A transfer started while the clk side asks for its
+  // reload carries the reload mark. The request falls at ring_rst_n,
+  // but the held values survive it, so a ring reset alone never changes
+  // what the clk side applies.
   logic request_q;
   logic hold_q;
   logic hold_reload_q;
   logic write_pending_q;
-  logic reload_served_q;
   logic acknowledge_sync;
   logic reload_sync;
   logic idle;
@@ -142,40 +144,33 @@ module lsw_ring (
     .q     (reload_sync)
   );
 
-  assign idle  = (request_q == acknowledge_sync);
-  assign start = ring_rst_n && idle && (write_pending_q || (reload_sync && !reload_served_q));
+  assign idle  = !request_q && !acknowledge_sync;
+  assign start = idle && (write_pending_q || reload_sync);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      request_q       <= acknowledge_sync;
+      request_q       <= 1'b0;
       write_pending_q <= 1'b0;
-      reload_served_q <= 1'b0;
     end else begin
       if (start) begin
-        request_q <= !request_q;
+        request_q <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request_q <= 1'b0;
       end
       if (ctrl_write) begin
         write_pending_q <= 1'b1;
       end else if (start) begin
         write_pending_q <= 1'b0;
       end
-      if (!reload_sync) begin
-        reload_served_q <= 1'b0;
-      end else if (start) begin
-        reload_served_q <= 1'b1;
-      end
     end
   end
 
-  // The held values change only with the request toggle, or while no
-  // transfer is under way and the clk side waits for no reload, so the clk
-  // side never samples them as they change.
+  // The held values change only as the request rises, a whole ring_clk
+  // period after it last fell.
   always_ff @(posedge ring_clk) begin
-    if (start) begin
+    if (ring_rst_n && start) begin
       hold_q        <= ctrl_q;
-      hold_reload_q <= reload_sync && !reload_served_q;
-    end else if (ring_rst_n && idle && !reload_sync) begin
-      hold_reload_q <= 1'b0;
+      hold_reload_q <= reload_sync;
     end
   end
 
@@ -196,22 +191,22 @@ module lsw_ring (
     .q     (request_sync)
   );
 
-  assign capture = (request_sync != acknowledge_q);
+  assign capture = request_sync && !acknowledge_q;
 
-  // hold_q and hold_reload_q are stable from the request toggle until the
-  // acknowledge returns, so they are sampled here without a synchronizer.
-  // rst_n clears the acknowledge, so a toggle from before the reset can
-  // arrive after it with an old value. While the reload is pending, such a
-  // transfer is acknowledged but only the one that serves the reload is
-  // applied.
+  // hold_q and hold_reload_q are taken without a synchronizer on the rise
+  // of the synchronized request, which comes at least two clk cycles after
+  // they last changed. rst_n clears the synchronized request with the
+  // acknowledge, so a request still high after the reset is taken again.
+  // While the reload is pending, only a transfer with the reload mark is
+  // applied, and any other is acknowledged and dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_q    <= 1'b0;
       ctrl_window      <= 1'b1;
       reload_pending_q <= 1'b1;
-    end else if (capture) begin
+    end else begin
       acknowledge_q <= request_sync;
-      if (hold_reload_q || !reload_pending_q) begin
+      if (capture && (hold_reload_q || !reload_pending_q)) begin
         ctrl_window      <= hold_q;
         reload_pending_q <= 1'b0;
       end

@@ -72,12 +72,12 @@ reason = "window power inputs from the board regulator, asynchronous to clk"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_power_ctl.rail_lost_q", "u_power_ctl.win_off_ok", "u_power_ctl.window_q", "u_power_ctl.busy_q", "u_ring.acknowledge_q", "u_ring.reload_pending_q", "u_ring.request_q"]
-reason = "STATUS bits and the CTRL handshake toggles, each one register into a two-stage synchronizer"
+reason = "STATUS bits, the CTRL request and acknowledge and the reload request, each one register into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.hold_q", "u_ring.hold_reload_q"]
-reason = "the CTRL value and its reload mark are held from the request toggle until the acknowledge returns, and clk takes them only when the synchronized request differs from the acknowledge"
+reason = "the CTRL value and its reload mark change only as the four-phase request rises, at least one ring_clk period after it fell, and clk takes them only as the synchronized request rises, which rst_n clears together with the acknowledge"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
