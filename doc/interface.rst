@@ -456,11 +456,13 @@ The table gives the effect of each reset when it is asserted alone.
        taken is dropped. The clk copy of CTRL returns to its default
        and is reloaded from the ring register after rst_n rises, and
        in_ready stays low until the reload lands (at most 8 ring_clk
-       cycles after both resets have ended). After rst_n the clk copy
-       takes only a transfer that the ring side started for the
-       reload. A write transfer that was under way at rst_n is
-       acknowledged and dropped. Another rst_n during the reload starts
-       the reload again. No restart begins before the reload. The ring
+       cycles after both resets have ended, or 9 where a synchronizer
+       resolves a cycle late). The reload is the first
+       transfer that the ring side starts after rst_n, and carries the
+       ring register of that time. A transfer that was under way at
+       rst_n is ended without its value being taken. Another rst_n
+       during the reload starts the reload again. No restart begins
+       before the reload. The ring
        registers keep their values. Returns on the L1 channel are
        ignored during rst_n.
      - ``test=reset``, in window and in bypass traffic, with a quad

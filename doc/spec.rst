@@ -204,12 +204,12 @@ reset and output registers have settled (two cycles).
 The synchronized ``win_pgood`` shows a fall two cycles after the pin,
 so the power control judges it against a copy of the clamp register
 delayed by two cycles, that is against the clamps of the cycle in
-which the pin fell. A fall judged as before the opening sends the
-restart back to its count and clears the delayed copy, so that the
-same fall is not taken again as a rail loss. The block enters window
-mode no earlier than the second cycle after the clamps open, once the
-cycle of the opening has been judged, so no quad enters the window
-ahead of a fall that is no rail loss.
+which the pin fell. Only the fall is judged, not the low level that
+follows it, so a fall before the opening sends the restart back to its
+count once, and a second fall after the opening is a rail loss. The
+block enters window mode no earlier than the second cycle after the
+clamps open, once the cycle of the opening has been judged, so no quad
+enters the window ahead of a fall that is no rail loss.
 
 2.8 Ring
 --------
@@ -225,22 +225,19 @@ changes only as the request rises, at least one ``ring_clk`` period
 after it last fell. A write to CTRL starts a transfer. STATUS bits are
 level signals and each has its own synchronizer into ``ring_clk``.
 
+``rst_n`` holds the clk side's synchronized request and its acknowledge
+high. The ring side therefore ends a transfer that is under way without
+its value being taken, starts none during the reset, and starts the
+next only once the clk side has seen the request low after the reset.
 The clk side asks for its reload with a level, raised by ``rst_n`` and
-lowered when the reload lands, which the ring side synchronizes. Every
-transfer that the ring side starts while it sees this level carries a
-reload mark, held with the value. While the reload is pending, the clk
-side applies only a marked transfer, and any other is acknowledged and
-dropped, so a write transfer under way at ``rst_n`` cannot stand in for
-the reload. ``rst_n`` clears the clk side's synchronized request together
-with its acknowledge, so a request that is still high after the reset
-is seen to rise again and taken. The acknowledge rises only after a
-capture, so the ring side never lowers a request that the clk side has
-not taken.
-The ring side needs no record of a reload that it has served, because
-the level stays high until a marked transfer lands. ``ring_rst_n``
-lowers the request and clears the pending write, but the held value and
-mark keep their values, and the ring side starts no transfer during the
-reset.
+lowered when a transfer lands, which the ring side synchronizes and
+serves with a transfer of its own if no write is pending. The reload
+is thus the first transfer started after ``rst_n`` and carries the
+ring register of that time, a write during the reset included, and a
+second ``rst_n`` during the reload only starts it again. ``ring_rst_n``
+lowers the request, clears the pending write and holds the ring's copy
+of the acknowledge high, but the held value keeps its value, and the
+ring side starts no transfer during the reset.
 
 3 Bank
 ======

@@ -94,20 +94,23 @@ module lsw_power_ctl (
   logic [8:0] count_q;
   logic       clamp_q;
   logic [1:0] opened_q;
+  logic       pgood_previous_q;
   logic       starting;
+  logic       fall;
   logic       loss;
   logic       dip;
   logic       rail_good;
 
   // A rail loss is a power-good fall while the clamps are open, and a fall
-  // before they open only sends the restart back to its count. The fall
+  // before they open only sends the restart back to its count. A fall
   // reaches pgood_sync two cycles after the pin, so it is judged against
-  // the clamp register of two cycles before. Window mode waits for that
-  // judgement of the opening, so a quad never enters the window ahead of
-  // a fall that is no rail loss.
+  // the clamp register of two cycles before, the cycle in which the pin
+  // fell. Window mode waits for the judgement of the opening's cycle, so a
+  // quad never enters the window ahead of a fall that is no rail loss.
   assign starting  = (state_q == BANK_RESET) || (state_q == OPENING) || (state_q == DRAIN_BYPASS);
-  assign loss      = opened_q[1] && !pgood_sync;
-  assign dip       = starting && !opened_q[1] && !pgood_sync;
+  assign fall      = pgood_previous_q && !pgood_sync;
+  assign loss      = fall && opened_q[1] && (state_q != LOST);
+  assign dip       = fall && !opened_q[1] && starting;
   assign rail_good = rail_on_sync && pgood_sync;
 
   always_comb begin
@@ -235,6 +238,7 @@ module lsw_power_ctl (
     if (!rst_n) begin
       clamp_q           <= 1'b1;
       opened_q          <= 2'b00;
+      pgood_previous_q  <= 1'b0;
       bank_clock_enable <= 1'b0;
       bank_rst_n        <= 1'b0;
       win_off_ok        <= 1'b1;
@@ -243,12 +247,8 @@ module lsw_power_ctl (
       busy_q            <= 1'b0;
     end else begin
       clamp_q           <= !((state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW));
-      // a fall that has been acted on is not judged again
-      if (loss || dip) begin
-        opened_q <= 2'b00;
-      end else begin
-        opened_q <= {opened_q[0], !clamp_q};
-      end
+      opened_q          <= {opened_q[0], !clamp_q};
+      pgood_previous_q  <= pgood_sync;
       bank_clock_enable <= (state_next == BANK_RESET) || (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE);
       bank_rst_n        <= (state_next == OPENING) || (state_next == DRAIN_BYPASS) || (state_next == WINDOW) || (state_next == DRAIN_WINDOW) || (state_next == CLOSE) || (state_next == STOP_CLOCK);
       win_off_ok        <= (state_next == OFF);

@@ -107,15 +107,12 @@ module lsw_ring (
   // CTRL handshake, ring side
   // ==========================================================================
 
-  // Four-phase handshake: the request rises with a held value and falls
-  // once the acknowledge is seen, and a new transfer starts only when
-  // both are low. A transfer started while the clk side asks for its
-  // reload carries the reload mark. The request falls at ring_rst_n,
-  // but the held values survive it, so a ring reset alone never changes
-  // what the clk side applies.
+  // Four-phase handshake: the request rises with the held value and falls
+  // once the acknowledge is seen, and a new transfer starts only when both
+  // are low. The request falls at ring_rst_n, but the held value survives
+  // it, so a ring reset alone never changes what the clk side applies.
   logic request_q;
   logic hold_q;
-  logic hold_reload_q;
   logic write_pending_q;
   logic acknowledge_sync;
   logic reload_sync;
@@ -126,10 +123,10 @@ module lsw_ring (
 
   lsw_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
+    .rst_n (ring_rst_n),
     .d     (acknowledge_q),
     .q     (acknowledge_sync)
   );
@@ -165,12 +162,11 @@ module lsw_ring (
     end
   end
 
-  // The held values change only as the request rises, a whole ring_clk
+  // The held value changes only as the request rises, a whole ring_clk
   // period after it last fell.
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && start) begin
-      hold_q        <= ctrl_q;
-      hold_reload_q <= reload_sync;
+      hold_q <= ctrl_q;
     end
   end
 
@@ -181,9 +177,14 @@ module lsw_ring (
   logic request_sync;
   logic capture;
 
+  // rst_n holds the synchronized request and the acknowledge high, so the
+  // ring side ends any transfer under way without its value being taken,
+  // and starts none until the reset is over. The reload is therefore the
+  // first transfer started after rst_n, and it carries the ring register
+  // of that time.
   lsw_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -193,20 +194,16 @@ module lsw_ring (
 
   assign capture = request_sync && !acknowledge_q;
 
-  // hold_q and hold_reload_q are taken without a synchronizer on the rise
-  // of the synchronized request, which comes at least two clk cycles after
-  // they last changed. rst_n clears the synchronized request with the
-  // acknowledge, so a request still high after the reset is taken again.
-  // While the reload is pending, only a transfer with the reload mark is
-  // applied, and any other is acknowledged and dropped.
+  // hold_q is taken without a synchronizer as the synchronized request
+  // rises, at least two clk cycles after it last changed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge_q    <= 1'b0;
+      acknowledge_q    <= 1'b1;
       ctrl_window      <= 1'b1;
       reload_pending_q <= 1'b1;
     end else begin
       acknowledge_q <= request_sync;
-      if (capture && (hold_reload_q || !reload_pending_q)) begin
+      if (capture) begin
         ctrl_window      <= hold_q;
         reload_pending_q <= 1'b0;
       end

@@ -76,8 +76,8 @@ reason = "STATUS bits, the CTRL request and acknowledge and the reload request, 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.hold_q", "u_ring.hold_reload_q"]
-reason = "the CTRL value and its reload mark change only as the four-phase request rises, at least one ring_clk period after it fell, and clk takes them only as the synchronized request rises, which rst_n clears together with the acknowledge"
+from   = ["u_ring.hold_q"]
+reason = "the CTRL value changes only as the four-phase request rises, at least one ring_clk period after it fell, and clk takes it only as the synchronized request rises; rst_n holds the synchronized request and the acknowledge high, so no value from before the reset is taken"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
