@@ -62,10 +62,7 @@
       "+test=railloss",
       "+test=reset",
       "+test=ring",
-      "+test=release",
-      "+test=resetsweep",
-      "+test=ringsweep",
-      "+test=pgoodedge"
+      "+test=release"
     ]
   },
   "spec": "doc/spec.rst",
