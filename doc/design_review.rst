@@ -492,3 +492,88 @@ The review showed the three minor faults below.
      - make read-check (a port clock that rises with its enable low
        fails), with two self-test patches that hold a gate open
      - Pass
+
+6 Release 1.5
+=============
+
+Release 1.5 changes the CTRL handshake between ``ring_clk`` and ``clk``
+from a toggle handshake to a four-phase handshake, and judges a
+``win_pgood`` fall against the clamps of the cycle in which the pin
+fell. Both are changes to a clock crossing and to the window power
+sequence, so each version was reviewed before layout by a reviewer who
+had no part in it and was given only the specification, the interface
+and the change. Each reviewer worked cases edge by edge and swept them
+in simulation with three models of the synchronizers (resolving in the
+first cycle, in a window of late resolution, and always a cycle late).
+The first review, of a version that kept a reload mark on the transfer,
+found the four faults H1 to H4. The second, of the version built, found
+H5 and confirmed that H1 to H4 are gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - H1
+     - rst_n is held for 400 cycles. The ring side starts the reload
+       transfer during the reset with CTRL = 1, and a CTRL write of 0
+       follows. The reload lands with 1, the write's own transfer
+       follows, and a ring_rst_n in between clears it, so the clk copy
+       keeps 1 although 0 was written 38 ring_clk cycles before the
+       ring reset.
+     - Serious
+     - rst_n holds the clk side's synchronized request and acknowledge
+       high, so a transfer under way at the reset ends untaken and none
+       starts during it. The reload is the first transfer started after
+       the reset. The reload mark is no longer needed.
+     - Testbench run ring (write during a long rst_n); second review
+     - Pass
+   * - H2
+     - A write transfer starts just before the ring side sees the
+       reload request, is dropped, and the marked reload follows a
+       whole handshake later, 8.3 ring_clk cycles after the resets end.
+     - Minor
+     - As H1: every transfer started after rst_n serves the reload.
+       The worst reload is 6.3 ring_clk cycles, or 8.4 with every
+       synchronizer a cycle late, and the interface gives 8 and 9.
+     - Second review; testbench runs reset and ring
+     - Pass
+   * - H3
+     - win_pgood falls for one cycle in the clamp delay, rises as the
+       clamps open, and falls again a cycle later. The first fall sends
+       the restart back to its count and clears the judgement, so the
+       second, a fall while the clamps are open, sets no rail_lost. The
+       first low is shorter than the regulator's rule of 4 cycles.
+     - Minor
+     - The edge of the synchronized power-good is judged, not its low
+       level, so no judgement needs clearing.
+     - Testbench run railloss (second fall after the opening); second
+       review
+     - Pass
+   * - H4
+     - The ring side's acknowledge synchronizer had no reset. With
+       ring_rst_n low for one ring_clk edge at power-up and a CTRL write
+       at the second, an and-or rendering of the logic holds the clk
+       copy of CTRL unknown for good.
+     - Minor
+     - ring_rst_n resets that synchronizer high, which only delays the
+       first transfer.
+     - Second review (4,860 power-up cases of the and-or rendering);
+       ``make resetx``
+     - Pass
+   * - H5
+     - Two CTRL writes on consecutive ring_clk edges, with every
+       synchronizer a cycle late. The second write waits for the first
+       transfer's whole handshake and reaches the clk copy 8.4 ring_clk
+       cycles after it was made.
+     - Minor
+     - The four-phase handshake takes two round trips of the
+       synchronizers, so the interface now gives 8 ring_clk cycles, or
+       9 where a synchronizer resolves a cycle late.
+     - Second review
+     - Stated

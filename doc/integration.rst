@@ -449,7 +449,8 @@ Step Event                                         Cycles
      VDD_WIN, lowers ``win_pgood``
 ==== ============================================= ===============================
 
-A CTRL write reaches the ``clk`` logic within 8 ``ring_clk`` cycles.
+A CTRL write reaches the ``clk`` logic within 8 ``ring_clk`` cycles, or 9
+where a synchronizer resolves a cycle late.
 
 6.3 Restart
 -----------

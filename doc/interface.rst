@@ -327,7 +327,9 @@ specification. The last column gives how the testbench keeps them.
    * - Power-good
      - win_pgood falls no later than the rail leaves its limits, and once
        low stays low for at least 4 clk cycles
-     - The shortest low is 6 cycles (``test=modes``)
+     - The shortest low is 6 cycles (``test=modes``), except where
+       ``test=railloss`` gives lows of 1 and 2 cycles around the
+       opening of the clamps, so that a second fall can meet them open
 
 The block keeps ``win_off_ok`` high for at least 256 cycles once it has
 risen, so that a regulator that sampled it high has acted before it
@@ -417,7 +419,8 @@ the table below, where RO marks a read-only field.
 STATUS is synchronized from ``clk`` and may lag the block's state by up
 to 3 ``ring_clk`` cycles. For 3 ``ring_clk`` cycles after
 ``ring_rst_n``, STATUS may read its reset value. A write to CTRL
-reaches the ``clk`` logic within 8 ``ring_clk`` cycles. Writes reach it
+reaches the ``clk`` logic within 8 ``ring_clk`` cycles, or 9 where a
+synchronizer resolves a cycle late. Writes reach it
 in order, but a value that is overwritten before its transfer starts
 may never be applied, so only the last value written is certain to take
 effect. The reset value of CTRL is its value after ``ring_rst_n``.
@@ -477,25 +480,32 @@ The table gives the effect of each reset when it is asserted alone.
        low") and fails any quad that leaves with return data offered
        during the pulse ("data of an L1 return offered during rst_n").
        ``test=ring`` holds ring_rst_n 40 ring_clk cycles past rst_n in
-       three passes, so that the last meets rst_n with the request bit
-       of the CTRL handshake set, and requires win_off_ok to stay high
-       until the reload ("restart began before the configuration
-       reload"). Release 1.0 takes that request bit after rst_n as a
-       new transfer and fails the pass ("in_ready rose").
-       ``test=resetsweep`` gives a second rst_n of 4 cycles 0 to 60
-       cycles after a first one, which starts at each of the ten clk
-       positions in a ring_clk period, in window mode with CTRL.window
-       at 1 and in bypass with 0. ``test=ringsweep`` holds ring_rst_n
-       4 ring_clk cycles across an rst_n and gives a second rst_n 0 to
-       40 cycles after ring_rst_n ends. Each case runs three times,
-       the third after a CTRL write of the value in place, so that the
-       second pulse meets the CTRL handshake in both states. in_ready
-       must rise within 8 ring_clk and 2 clk cycles of the end of the
-       last reset ("so the CTRL reload did not land"). With
-       CTRL.window at 1 win_off_ok must then fall after its hold
+       three passes and requires win_off_ok to stay high until the
+       reload ("restart began before the configuration reload"). It
+       then gives a second rst_n of 4 cycles 0 to 60 cycles after a
+       first one, which starts at each of the ten clk positions in a
+       ring_clk period, in window mode with CTRL.window at 1 and in
+       bypass with 0, and a second rst_n 0 to 40 cycles after a
+       ring_rst_n held 4 ring_clk cycles across an rst_n. Each case runs
+       three times, the third after a CTRL write of the value in place,
+       so that the second pulse meets the CTRL handshake in both
+       states. in_ready must rise within 8 ring_clk and 2 clk cycles of
+       the end of the last reset ("so the CTRL reload did not land").
+       With CTRL.window at 1 win_off_ok must then fall after its hold
        ("win_off_ok still high"), and with 0 it must stay high for 456
        cycles ("win_off_ok fell"). Each message names the case ("gap",
-       "cycles after ring_rst_n")
+       "cycles after ring_rst_n"). Last, ``test=ring`` writes
+       CTRL.window 3 ring_clk cycles into an rst_n of 100, 400 or 1000
+       cycles, with the other value in place before, and pulses
+       ring_rst_n 1 to 12 ring_clk cycles after rst_n rises, or not at
+       all. Once in_ready has risen the reload carries the written
+       value, and the ring reset must leave it in place: with 0
+       written, win_off_ok stays high and STATUS reads 0010 for 600
+       cycles ("win_off_ok fell by", "expected 0010 with CTRL.window =
+       0 written"), and with 1 written win_off_ok falls within 356
+       cycles ("win_off_ok still high ... with CTRL.window = 1
+       written"). A ring reset that meets the reload may leave either
+       value ("ring_rst_n met the reload in")
    * - ring_rst_n
      - The ring node and CTRL return to their defaults, and packets
        arriving during the reset are dropped. The clk logic keeps the
@@ -604,16 +614,25 @@ during its count ("CTRL.window = 0 during the restart's count"). For the
 count, ``win_rail_on`` falls for 4 cycles in every 32, so that the count
 cannot end while the write reaches ``clk``, and ``win_off_ok`` must rise.
 
-``test=pgoodedge`` lowers ``win_pgood`` for 6 cycles in a restart, once
-in each cycle from F+318 to F+346 and once 200 ps into F+337 and into
-F+338, where F is the first cycle with ``win_off_ok`` low, so the clamps
+``test=railloss`` also lowers ``win_pgood`` for 6 cycles in a restart,
+once in each cycle from F+318 to F+346 and once 200 ps into F+337 and
+into F+338, where F is the first cycle with ``win_off_ok`` low, so the clamps
 open in F+338. A fall before F+338 must keep ``win_off_ok`` low until
 window mode ("before the clamps open: win_off_ok became 1") and leave
 STATUS.rail_lost clear ("before the clamps open, window with no
 rail_lost"), and the power monitor requires the 64-cycle count to start
 again ("window mode with the rail good for"). A fall from F+338 on must
 start the sweep ("after the clamps opened: no rail-loss sweep") and set
-STATUS.rail_lost ("after the clamps opened, rail_lost and bypass").
+STATUS.rail_lost ("after the clamps opened, rail_lost and bypass"). It
+then gives two lows with one high cycle between them, the first of one
+cycle in F+336 or F+337 and the second of 1, 2 or 4 cycles. The first
+sends the restart back to its count, and the second meets the open
+clamps, so it must start the sweep and set STATUS.rail_lost ("second
+fall after the clamps opened"). A low in F+335 followed by one from
+F+337 must give no rail loss. Where the first fall has closed the
+clamps again before the second, either outcome is accepted, but
+``win_off_ok``, STATUS and the restart must agree ("neither window mode
+nor a rail-loss sweep").
 
 ``test=modes`` and ``test=railloss`` offer a quad in every cycle of a
 restart with the rail up, and stall the filter before the clamps open,
@@ -679,7 +698,9 @@ allows one request for a line that no held quad needs ("second stale
 line request", "after the rail loss:"). ``test=railloss`` reads STATUS
 in the sweep ("switching during the rail-loss sweep") and
 STATUS.rail_lost after the losses ("after rail loss 1", "rail_lost
-holds"), and waits for each restart ("restart after rail loss 1"). ``test=pgoodedge`` also writes CTRL.window = 0 with one complete
+holds"), and waits for each restart ("restart after rail loss 1").
+
+``test=railloss`` also writes CTRL.window = 0 with one complete
 quad held at the stalled filter, which takes it in cycle D and so ends
 the drain. Without a fall ``win_off_ok`` must rise in D+5 ("win_off_ok
 rose in cycle"). A fall of 6 cycles in D-4 to D+1 must set
@@ -891,7 +912,7 @@ The table gives the figure and check of each rate.
 8.1 Checks
 ----------
 
-The self-checking testbench (``tests/lsw_tb.sv``) runs fifteen times in
+The self-checking testbench (``tests/lsw_tb.sv``) runs twelve times in
 sign-off's bench check, on the release's RTL (``rtl/`` with the patches
 of ``eco/``), and each run is named as sign-off prints it
 (``test=directed``, or ``test=random,seed=1,latency=4``). A rule counts

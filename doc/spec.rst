@@ -206,7 +206,8 @@ so the power control judges it against a copy of the clamp register
 delayed by two cycles, that is against the clamps of the cycle in
 which the pin fell. Only the fall is judged, not the low level that
 follows it, so a fall before the opening sends the restart back to its
-count once, and a second fall after the opening is a rail loss. The
+count once, and a second fall while the clamps are still open is a
+rail loss. The
 block enters window mode no earlier than the second cycle after the
 clamps open, once the cycle of the opening has been judged, so no quad
 enters the window ahead of a fall that is no rail loss.
