@@ -51,7 +51,7 @@ proc gate_inversion {master} {
   if {![info exists stem]} {
     return -1
   }
-  if {[regexp {^(INV|NAND|NOR|AOI|OAI)} $stem] || [regexp {I$} $stem]} {
+  if {[regexp {^(INV|CKINV|NAND|NOR|AOI|OAI)} $stem] || [regexp {I$} $stem]} {
     return 1
   }
   if {[regexp {^(BUF|HB|AND|OR|AO[0-9]|OA[0-9]|A2O|O2A)} $stem]} {
@@ -61,7 +61,7 @@ proc gate_inversion {master} {
 }
 
 proc is_repeater {master} {
-  regexp {^(BUF|HB|INV)} [$master getName]
+  regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
 
 # Whether a net is driven from the scan enable port through repeaters
