@@ -44,19 +44,19 @@ lsw_top,bench_open_to_request_cycles,10
 lsw_top,bench_steady_end_ns,3415
 lsw_top,bench_steady_start_ns,1415
 lsw_top,bench_texels_per_cycle,4
-lsw_top,cell_area_um2,6009.92
+lsw_top,cell_area_um2,5930.05
 lsw_top,core_area_um2,59718.2
 lsw_top,die_area_um2,60800.6
-lsw_top,excepted_endpoints,2002
+lsw_top,excepted_endpoints,1996
 lsw_top,exceptions,14
-lsw_top,hold_slack_ns,0.01208
+lsw_top,hold_slack_ns,0.012032
 lsw_top,max_delays_ns,1
 lsw_top,period_ns,1
-lsw_top,power_mw,146.03
-lsw_top,setup_slack_ns,0.053727
-lsw_top,synth_cells,25072
-lsw_top,timed_endpoints,58872
-lsw_top,wire_length_um,790111
+lsw_top,power_mw,145.582
+lsw_top,setup_slack_ns,0.058553
+lsw_top,synth_cells,25106
+lsw_top,timed_endpoints,58877
+lsw_top,wire_length_um,790541
 lsw_top_eco,bench_hotbank_line_reads_per_cycle,0.5
 lsw_top_eco,bench_hotbank_open_to_request_cycles,10
 lsw_top_eco,bench_line_reads_per_cycle,1
