@@ -559,20 +559,18 @@ have only an inverted output, every chain inverts between its cells.
 Each chain starts at a buffer beside its scan input and ends at an AND
 gate with ``scan_en`` beside its scan output, followed by the port's own
 buffer where it has one, so that the output stays low outside shift.
-The chain lengths of release 1.1 are given below, as ``make
-scan-final`` traced them in ``make signoff`` at commit d59c32b. The
-floorplan checks of that run count the placed databases, which the
-ECOs left with 1,276 flip-flops in bank chain 0 and 56 in chain 23.
+The chain lengths of release 1.5 are given below, as ``make
+scan-final`` traced them in its record run (``record_1_5``).
 
 ======= ====== ======================= ============= ===============
 Level   Chains Ports                   Longest chain Load at 100 MHz
 ======= ====== ======================= ============= ===============
-Bank    4      scan_in/scan_out[3:0]   1,276         12.8 us
+Bank    4      scan_in/scan_out[3:0]   1,274         12.7 us
 Top     7      scan_in/scan_out[22:16] 1,004 (clk)   10.0 us
-Top     1      scan_in/scan_out[23]    57 (ring_clk) 0.6 us
+Top     1      scan_in/scan_out[23]    55 (ring_clk) 0.6 us
 ======= ====== ======================= ============= ===============
 
-A load of the whole block takes as long as the longest chain, 1,276
+A load of the whole block takes as long as the longest chain, 1,274
 cycles of the shift clock, because the bank chains and the top's own
 chains shift in parallel.
 

@@ -28,8 +28,8 @@ into ``rtl/`` and ``constraints/``.
 Figures that come from the repository's own files are those of the
 commit that the README names for the release. Each figure measured on
 the layouts or the netlists names the run that gave it. The record run
-of release 1.4 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
-clone of commit 1b50f2d (run ``record_1_4``). Older figures that no
+of release 1.5 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit ccf43b8 (run ``record_1_5``). Older figures that no
 later run has replaced name the run of release 1.1, ``make signoff`` at
 commit d59c32b.
 
@@ -86,16 +86,16 @@ took 78 s with the same results.
 
 The top was also timed in func at the slow corner from the bank's
 hand-off Liberty view in place of its netlist. The table below compares
-that with the top's sign-off in the record run of release 1.4
-(``record_1_4``); ``make handoff`` ran in a build whose final DEFs equal
-that run's and wrote 26 views in 51 s. Both figures rest on the register
+that with the top's sign-off in the record run of release 1.5
+(``record_1_5``); ``make handoff`` ran in that run's build and wrote 26
+views in 44 s. Both figures rest on the register
 files' typical views and are estimates.
 
 ============================== ============ =============================================
 Timing                         Setup slack  Worst path
 ============================== ============ =============================================
-Top with the bank's Liberty    +49.9 ps     l1_req_gnt to u_l1_port.stage_used_q[11]
-Sign-off of the top            +53.7 ps     l1_req_gnt (record run)
+Top with the bank's Liberty    +54.3 ps     l1_req_gnt to u_l1_port.rr_above_q[3]
+Sign-off of the top            +58.6 ps     record run
 ============================== ============ =============================================
 
 The difference comes from the hand-off constraints, which hold one port
@@ -272,7 +272,7 @@ the straps of every layer and the reasons for them.
 
 The drop budget is 3% of the supply at 1.25 times peak power, of which
 each bank takes 0.6% and the top 1.8%. The table below gives the static
-drop at peak from the record run of release 1.4 (``record_1_4``), with
+drop at peak from the record run of release 1.5 (``record_1_5``), with
 ideal supplies at the bumps for the top and at the M6 supply pins for
 the bank.
 
@@ -281,14 +281,15 @@ Level    Net     Drop   Limit  Result
 ======== ======= ====== ====== ======
 lsw_bank VDD     0.23%  0.6%   pass
 lsw_bank VSS     0.23%  0.6%   pass
-lsw_top  VDD     1.59%  1.8%   pass
+lsw_top  VDD     1.55%  1.8%   pass
 lsw_top  VDD_WIN 0.79%  1.8%   pass
-lsw_top  VSS     1.57%  1.8%   pass
+lsw_top  VSS     1.67%  1.8%   pass
 ======== ======= ====== ====== ======
 
 Peak draw is the workload run's steady window of full-rate sorting, in
-which the top drew 146.03 mW in func at the typical corner, with each
-bank counted at the 21.30 mW of its own run (release 1.3: 142.81 and
+which the top drew 145.58 mW in func at the typical corner, with each
+bank counted at the 21.30 mW of its own run (release 1.4: 146.03 and
+21.30 mW, release 1.3: 142.81 and
 21.20 mW, release 1.2: 152.75 and 22.28 mW, release 1.1: 196.6 and
 33.1 mW). Release 1.2 put a clock gate
 behind each register file port, which pulses the port's clock only in a
@@ -297,7 +298,7 @@ cycle that enables the port, and at every edge in scan shift. Release
 over the banks and gave the bank's hold repair delay cells (record
 "Release 1.3: top power, drop and setup"), and release 1.4's crosstalk
 cures added 3.2 mW at the top (record "Release 1.4: crosstalk"). The
-bank's drop and the top's add up to 1.82% at most, within the 2.4% of
+bank's drop and the top's add up to 1.90% at most, within the 2.4% of
 the budget at peak.
 
 Both levels gave SIGNOFF PASS in that run, with the drop check
@@ -520,20 +521,16 @@ out of the chains. Each chain reaches its port through an AND gate with
 low outside shift.
 
 The table below gives the chains of both levels as ``make scan-final``
-traced and shifted them in the release's databases in ``make signoff``
-at commit d59c32b, with 24 of 24 chains passing. The bank's ECO took 7
-registers out of chain 0 of each bank, and the top's ECO put one
-register into chain 23.
+traced and shifted them in the release's databases in the record run of
+release 1.5 (``record_1_5``), with 24 of 24 chains passing.
 
 ============== ====== ======== ========== =======
 Ports          Chains Clock    Flip-flops Inverts
 ============== ====== ======== ========== =======
-4b             4      clk      1,269      yes
-4b+1, 4b+2     8      clk      1,276      no
-4b+3           4      clk      1,275      yes
+4b to 4b+3     16     clk      1,274      no
 16 to 21       6      clk      1,004      no
-22             1      clk      999        yes
-23             1      ring_clk 57         yes
+22             1      clk      1,002      no
+23             1      ring_clk 55         yes
 ============== ====== ======== ========== =======
 
 Here b is the bank's index (0 to 3), and ``scan_in[4b+c]`` feeds
@@ -575,21 +572,21 @@ shift     scan_en = 1, scan_mode = 1, win_pgood = 1       clk and ring_clk 10 ns
 
 The table below gives the worst slack of the routed block in every mode,
 from the top's sign-off and from flat timing across both levels, both
-in the record run of release 1.4 (``record_1_4``, commit 1b50f2d).
+in the record run of release 1.5 (``record_1_5``, commit ccf43b8).
 
 =============================== ============ ===========================
 Figure                          Slack        Run
 =============================== ============ ===========================
-Top setup, SS                   +53.7 ps     Top sign-off
-Top hold, FF                    +12.1 ps     Top sign-off
-Flat setup, SS                  +29.3 ps     ``make flat-timing
+Top setup, SS                   +58.6 ps     Top sign-off
+Top hold, FF                    +12.0 ps     Top sign-off
+Flat setup, SS                  +51.9 ps     ``make flat-timing
                                              FLAT_STAGE=final``
-Flat hold, FF                   +9.6 ps      ``make flat-timing
+Flat hold, FF                   +12.0 ps     ``make flat-timing
                                              FLAT_STAGE=final``
 =============================== ============ ===========================
 
 The grant's registers stand in the guide by the east pins since release
-1.4, and the grant's paths from ``l1_req_gnt`` keep +18.8 ps under
+1.4, and the grant's paths from ``l1_req_gnt`` keep +12.6 ps under
 coupled timing.
 
 Sign-off's timing has no crosstalk term, so the project's crosstalk
@@ -605,15 +602,15 @@ line broadcast and other nets over the banks, bank ports, clocks and the
 ring), held by its driver against all its aggressors at their fastest
 edges, under the receiving cells' DC noise margin of 0.307 of the supply
 at SS and 0.290 at FF. The table below gives the coupled figures of the
-record run.
+record run of release 1.5.
 
 ========= ======= ======= ================ ================ ==============
 Level     Mode    Corner  Setup            Hold             Worst glitch
 ========= ======= ======= ================ ================ ==============
 lsw_bank  func    SS      +54.9 / +37.9 ps +52.8 / +37.2 ps 0.295 of 0.63 V
 lsw_bank  func    FF      +218.9 / +211.1  +20.3 / +14.5 ps 0.256 of 0.77 V
-lsw_top   func    SS      +54.6 / +18.8 ps +29.4 / +22.2 ps 0.278 of 0.63 V
-lsw_top   func    FF      +163.4 / +143.2  +12.4 / +9.8 ps  0.264 of 0.77 V
+lsw_top   func    SS      +56.1 / +12.6 ps +26.5 / +19.8 ps 0.292 of 0.63 V
+lsw_top   func    FF      +155.7 / +132.8  +12.6 / +8.5 ps  0.259 of 0.77 V
 ========= ======= ======= ================ ================ ==============
 
 Slack is given without and with coupling, on the flow's extraction,
@@ -711,8 +708,8 @@ The block does not guarantee the following:
 * Any state of the banks across a switch-off or a rail loss.
 * Scan capture. Only the shift has been simulated, and no timing mode
   has ``scan_en`` at 0 with ``scan_mode`` at 1.
-* Margin beyond the sign-off figures. The top's VDD drop is 0.21% under
-  its limit, its setup slack +53.7 ps and its hold slack +12.1 ps.
+* Margin beyond the sign-off figures. The top's VSS drop is 0.13% under
+  its limit, its setup slack +58.6 ps and its hold slack +12.0 ps.
 * Crosstalk between the levels, in the clock network's timing, through
   gates and along a victim's wire (section 8).
 * The register files. Their Liberty views are typical only and derated

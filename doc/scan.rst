@@ -21,24 +21,18 @@ an AND gate with ``scan_en``, inside the bank for the bank chains and in
 the top for the top's own, so every ``scan_out`` of the block is 0
 outside shift.
 
-The table below gives the chains of release 1.1. The lengths are those
-that ``make scan-final`` traced in the databases of both levels after
-the functional ECOs, in ``make signoff`` at commit d59c32b. The bank's
-ECO took 7 flip-flops out of chain 0, and the top's ECO put one into
-chain 23. The placed databases, which the ECOs do not change, still
-hold 1,276 flip-flops in bank chain 0 and 56 in chain 23, as the
-floorplan checks of the same run counted them.
+The table below gives the chains of release 1.5. The lengths are those
+that ``make scan-final`` traced in the final databases of both levels in
+its record run (``record_1_5``).
 
 =========== ============ ====== ======== ========== =======
 Level       Ports        Chains Clock    Flip-flops Inverts
 =========== ============ ====== ======== ========== =======
-Bank        0            1      clk      1,269      yes
-Bank        1 to 2       2      clk      1,276      no
-Bank        3            1      clk      1,275      yes
+Bank        0 to 3       4      clk      1,274      no
 Top, banks  4b to 4b+3   16     clk      as bank    as bank
 Top         16 to 21     6      clk      1,004      no
-Top         22           1      clk      999        yes
-Top         23           1      ring_clk 57         yes
+Top         22           1      clk      1,002      no
+Top         23           1      ring_clk 55         yes
 =========== ============ ====== ======== ========== =======
 
 1.2 Shift time
@@ -46,7 +40,7 @@ Top         23           1      ring_clk 57         yes
 
 All 24 chains shift in parallel, so a load takes as many cycles as the
 longest chain of section 1.1. At the shift clock of the specification,
-section 5, that is 12.76 us for each pattern. Both ``clk`` and
+section 5, that is 12.74 us for each pattern. Both ``clk`` and
 ``ring_clk`` run at that rate in shift, and the bank clock gate passes
 the clock because its test enable is ``scan_en``.
 
@@ -99,10 +93,10 @@ scan-selftest       Both self-tests of section 2.4
 2.3 Results
 -----------
 
-``make scan-final``, which ``make signoff`` runs on the databases of
-both levels after the functional ECOs (``build/bank/eco/lsw_bank.odb``
-with ``build/top/eco/lsw_top.odb``), passed at commit d59c32b, 4 of 4
-chains on the bank alone and 24 of 24 on the top. These databases hold
+``make scan-final``, which ``make signoff`` runs on the final databases
+of both levels, passed in the record run of release 1.5
+(``record_1_5``), 4 of 4 chains on the bank alone and 24 of 24 on the
+top. These databases hold
 the clock trees, the repair buffers and the routes, so the routed top
 is simulated. The table below gives the top's run, which lists every
 chain of both levels.
@@ -110,15 +104,11 @@ chain of both levels.
 ================ ================ ====== ======== ======= ======= ======
 Ports            Path             Length Measured Inverts Unknown Result
 ================ ================ ====== ======== ======= ======= ======
-0, 4, 8, 12      Bank chain 0     1,269  1,269    yes     0       pass
-                 through clamps
-1-2, 5-6, 9-10,  Bank chains 1-2  1,276  1,276    no      0       pass
-13-14            through clamps
-3, 7, 11, 15     Bank chain 3     1,275  1,275    yes     0       pass
+0 to 15          Bank chains 0-3  1,274  1,274    no      0       pass
                  through clamps
 16 to 21         Top, clk         1,004  1,004    no      0       pass
-22               Top, clk         999    999      yes     0       pass
-23               Top, ring_clk    57     57       yes     0       pass
+22               Top, clk         1,002  1,002    no      0       pass
+23               Top, ring_clk    55     55       yes     0       pass
 ================ ================ ====== ======== ======= ======= ======
 
 In release 1.0, ``make scan`` on the placed databases

@@ -559,3 +559,14 @@ built through the whole flow from synthesis. It adds one change:
   file clock edges, most of them with the port disabled (run record
   "Register file port clocks"). The change was reviewed before layout
   (design review, section 5).
+
+Releases 1.3 and 1.4 leave ``rtl/`` as it is. Release 1.5 changes two
+modules of the top, each for a run that failed on release 1.4 (design
+review, section 6):
+
+- The CTRL handshake (section 2.8), after ``test=ring`` found that a
+  second ``rst_n`` during the reload could leave the reload undone for
+  good. The reload mark of release 1.1 is no longer needed.
+- The judgement of a ``win_pgood`` fall (section 2.7), after
+  ``test=railloss`` found falls at the opening and the closing of the
+  clamps judged by the wrong clamp state.

@@ -164,3 +164,6 @@ release_1_3b,fe91ea4,both,signoff,+31.1,0,+11.1,0,0,5706,make signoff --release 
 record_1_4,1b50f2d,both,signoff,+53.7,0,+12.1,0,0,6010,make signoff --record on a clean clone in 84 min: SIGNOFF PASS at both levels; top 146.03 mW VDD 1.59% VDD_WIN 0.79% VSS 1.57%; bank 21.30 mW +61.3/+20.1 ps; crosstalk stage passes; bank floorplan check fails on utilisation 50.1% (xtalk_1_4)
 release_1_4,4a51a19,both,signoff,+53.7,0,+12.1,0,0,6010,make signoff --release on a clean clone in 62 min: SIGNOFF PASS at both levels; final DEFs equal record_1_4's; bank floorplan check fails on utilisation 50.1% (xtalk_1_4)
 record_1_5,ccf43b8,both,signoff,+58.6,0,+12.0,0,0,5930,make signoff --record on a clean clone in 54 min: SIGNOFF PASS at both levels; top 145.58 mW VDD 1.55% VDD_WIN 0.79% VSS 1.67%; bank 21.30 mW +61.3/+20.1 ps as release 1.4; every project script passes but the bank floorplan check (utilisation 50.1%); flat +51.9/+12.0 ps; coupled top +12.6/+8.5 ps (release_1_5)
+trial_8d87d52_top,8d87d52,top,signoff_slack,+34.6,0,+12.4,,,,sign-off --only slack electrical on the top laid out with the first mend: both pass; the mend was then reworked after its review (release_1_5)
+pins_1_3_1_5,18943a4,both,frozen,,,,,,,make pins-1-3 in the build of record_1_5 against release 1.3 built from fe91ea4: ports pins pin_order outline 0 changes at both levels
+handoff_1_5,18943a4,both,handoff,,,,,,,make handoff in the build of record_1_5: 26 views in 44 s; top from the bank's slow view +54.3 ps against +58.6 at sign-off
