@@ -167,3 +167,6 @@ record_1_5,ccf43b8,both,signoff,+58.6,0,+12.0,0,0,5930,make signoff --record on 
 trial_8d87d52_top,8d87d52,top,signoff_slack,+34.6,0,+12.4,,,,sign-off --only slack electrical on the top laid out with the first mend: both pass; the mend was then reworked after its review (release_1_5)
 pins_1_3_1_5,18943a4,both,frozen,,,,,,,make pins-1-3 in the build of record_1_5 against release 1.3 built from fe91ea4: ports pins pin_order outline 0 changes at both levels
 handoff_1_5,18943a4,both,handoff,,,,,,,make handoff in the build of record_1_5: 26 views in 44 s; top from the bank's slow view +54.3 ps against +58.6 at sign-off
+ci_dcaff6f,dcaff6f,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 501 s
+release_1_5,18943a4,both,signoff,+58.6,0,+12.0,0,0,5930,make signoff --release on a clean clone in 57 min: SIGNOFF PASS lsw_bank 28 checks and lsw_top 29 checks; every project script passes but the bank floorplan check (utilisation 50.1%); final DEFs equal record_1_5 byte for byte (release_1_5)
+drc_draws_1_5,18943a4,top,drc,,,,,0,,sign-off DRC draws seeds 51 to 54 on the build of record_1_5: clean; with the record run draw 242 of 651 top windows (release_1_5)

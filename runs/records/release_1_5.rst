@@ -177,16 +177,19 @@ timed from the bank's slow view at +54.3 ps against sign-off's +58.6 ps.
 the bank's floorplan check as above, and the final DEFs equal those of
 ``record_1_5`` byte for byte.
 
-Two more DRC draws of the new top (``signoff run signoff/lsw_top.toml
---only drc --seed N``, seeds 51 and 52, on the record run's build) were
-clean. With sign-off's own draw they reach 211 of the top's 651
+Four more DRC draws of the new top (``signoff run signoff/lsw_top.toml
+--only drc --seed N``, seeds 51 to 54, on the record run's build) were
+clean. With sign-off's own draw they reach 242 of the top's 651
 windows (``runs/drc_coverage.py``):
 
 ::
 
+    draw             windows   new  union   share
     record               131   131    131   20.1%
     s51                  131    51    182   28.0%
     s52                  131    29    211   32.4%
+    s53                  131    16    227   34.9%
+    s54                  131    15    242   37.2%
 
 5 Open and unchecked
 ====================
@@ -204,6 +207,6 @@ windows (``runs/drc_coverage.py``):
   ``test=ring`` accepts both.
 - The metal-only ECO stage was not run on the new top. Its cases were
   qualified on release 1.4's layouts at 4a51a19.
-- DRC was judged on sign-off's draw of 131 of the new top's 651
-  windows. The bank's layout is release 1.4's, whose draws reach 86 of
-  its 98 windows.
+- DRC draws reach 242 of the new top's 651 windows. The bank is built
+  from release 1.4's inputs with sign-off figures equal to release
+  1.4's, whose draws reach 86 of its 98 windows.
