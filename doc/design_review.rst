@@ -539,8 +539,8 @@ H5 and confirmed that H1 to H4 are gone.
        whole handshake later, 8.3 ring_clk cycles after the resets end.
      - Minor
      - As H1: every transfer started after rst_n serves the reload.
-       The worst reload is 6.3 ring_clk cycles, or 8.4 with every
-       synchronizer a cycle late, and the interface gives 8 and 9.
+       The worst reload is 6.3 ring_clk cycles (H5 for late
+       resolution), inside the interface's 8.
      - Second review; testbench runs reset and ring
      - Pass
    * - H3
@@ -568,12 +568,21 @@ H5 and confirmed that H1 to H4 are gone.
      - Pass
    * - H5
      - Two CTRL writes on consecutive ring_clk edges, with every
-       synchronizer a cycle late. The second write waits for the first
-       transfer's whole handshake and reaches the clk copy 8.4 ring_clk
-       cycles after it was made.
+       synchronizer taken as a cycle late. The second write waits for
+       the first transfer's whole handshake, and would reach the clk
+       copy 8.4 ring_clk cycles after it was made.
      - Minor
-     - The four-phase handshake takes two round trips of the
-       synchronizers, so the interface now gives 8 ring_clk cycles, or
-       9 where a synchronizer resolves a cycle late.
-     - Second review
-     - Stated
+     - None needed. Only a synchronizer whose input changes near its
+       sampling edge can resolve late. The ring side's two inputs,
+       the acknowledge and the reload request, change 2 to 4 clk
+       cycles after the ring_clk edge that moved the request, so they
+       settle at least 6 ns before the next ring_clk edge samples
+       them.
+       Their only changes of free phase come from rst_n, and the
+       ring_clk phase sweep of the reset cases covers them. Each clk
+       side synchronizer costs at most one clk cycle, so the worst case
+       is about 6.5 ring_clk cycles and the interface keeps 8.
+     - Testbench runs ring and reset (8 cycles, with first-cycle
+       synchronizers); the argument in the fix column for late
+       resolution
+     - No fix

@@ -387,9 +387,9 @@ rst_n        Every quad and line in the block is dropped, and the window
              returns to off with the clamps closed. The clk copy of CTRL is
              reloaded from the ring after ``rst_n`` rises, and ``in_ready``
              stays low until the reload lands, at most 8 ``ring_clk``
-             cycles after both resets have ended (9 where a synchronizer
-             resolves a cycle late). The ring registers keep their
-             values, and L1 returns are ignored during the reset.
+             cycles after both resets have ended. The ring registers
+             keep their values, and L1 returns are ignored during the
+             reset.
 ring_rst_n   The ring node and CTRL return to their defaults, and packets
              that arrive during the reset are dropped. The clk logic keeps
              the values it last applied, and traffic continues. A CTRL
@@ -450,8 +450,7 @@ Step Event                                         Cycles
      VDD_WIN, lowers ``win_pgood``
 ==== ============================================= ===============================
 
-A CTRL write reaches the ``clk`` logic within 8 ``ring_clk`` cycles, or 9
-where a synchronizer resolves a cycle late.
+A CTRL write reaches the ``clk`` logic within 8 ``ring_clk`` cycles.
 
 6.3 Restart
 -----------

@@ -419,8 +419,7 @@ the table below, where RO marks a read-only field.
 STATUS is synchronized from ``clk`` and may lag the block's state by up
 to 3 ``ring_clk`` cycles. For 3 ``ring_clk`` cycles after
 ``ring_rst_n``, STATUS may read its reset value. A write to CTRL
-reaches the ``clk`` logic within 8 ``ring_clk`` cycles, or 9 where a
-synchronizer resolves a cycle late. Writes reach it
+reaches the ``clk`` logic within 8 ``ring_clk`` cycles. Writes reach it
 in order, but a value that is overwritten before its transfer starts
 may never be applied, so only the last value written is certain to take
 effect. The reset value of CTRL is its value after ``ring_rst_n``.
@@ -459,8 +458,7 @@ The table gives the effect of each reset when it is asserted alone.
        taken is dropped. The clk copy of CTRL returns to its default
        and is reloaded from the ring register after rst_n rises, and
        in_ready stays low until the reload lands (at most 8 ring_clk
-       cycles after both resets have ended, or 9 where a synchronizer
-       resolves a cycle late). The reload is the first
+       cycles after both resets have ended). The reload is the first
        transfer that the ring side starts after rst_n, and carries the
        ring register of that time. A transfer that was under way at
        rst_n is ended without its value being taken. Another rst_n

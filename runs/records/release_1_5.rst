@@ -102,12 +102,27 @@ that failure in every sign-off.
 A second review of the mend as built confirmed that H1 to H4 are gone
 and found H5: with every synchronizer a cycle late, the second of two
 CTRL writes on consecutive ``ring_clk`` edges lands 8.4 cycles after it
-was made, because the four-phase handshake takes two round trips. The
-interface now gives 8 ``ring_clk`` cycles for a write and for the reload,
-or 9 where a synchronizer resolves a cycle late. Its sweeps measured a
-worst reload of 6.27 ``ring_clk`` cycles with first-cycle synchronizers
-and 8.36 with every synchronizer late, and a held value stable at least
-2.0 ns before the clk side takes it.
+was made, because the four-phase handshake takes two round trips. Its
+sweeps measured a worst reload of 6.27 ``ring_clk`` cycles with
+first-cycle synchronizers and 8.36 with every synchronizer late, and a
+held value stable at least 2.0 ns before the clk side takes it.
+Release 1.5's documents therefore gave 8 ``ring_clk`` cycles for a
+write and for the reload, or 9 where a synchronizer resolves a cycle
+late.
+
+That premise does not hold, and a later document change restored the
+bound of 8 with no change to the RTL, the tests or the layout. The ring
+side's two synchronizers sample the clk side's acknowledge and reload
+request, which change 2 to 4 ``clk`` cycles after the ``ring_clk`` edge
+that moved the request, so their inputs settle at least 6 ns before
+they are sampled and they cannot resolve late. Their only inputs of free
+phase follow ``rst_n``, which the ``ring_clk`` phase sweep of
+``test=ring`` already covers. The clk side's synchronizers can each
+cost one ``clk`` cycle, so the worst case is the sweep's 6.27 cycles
+plus two ``clk`` cycles, about 6.5 ``ring_clk`` cycles. The bound of 9
+also disagreed with the ring_rst_n rule next to it, that a CTRL write in
+the last 8 ``ring_clk`` cycles before the reset may be lost. Design
+review row H5 now gives the reason for no fix.
 
 The top's crossing entry for the held value now gives the four-phase
 handshake as its reason. The routed top of the mend carries a
