@@ -24,6 +24,9 @@ TOP_FLOW    := flow/top/settings.tcl flow/top/net_classes.tcl $(FLOW_COMMON) $(L
 BANK_CORNERS := slow fast typical
 BANK_VIEW_FILES := $(BANK_VIEWS)/lsw_bank.lef \
                    $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/lsw_bank_$(corner).lib)
+# Every stage of the top reads the bank's abstract and timing views
+TOP_STAGE_VIEWS := $(BANK_VIEW_FILES)
+
 TOP_CORNERS     := slow fast typical
 TOP_VIEW_FILES  := $(TOP_VIEWS)/lsw_top.lef \
                    $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lsw_top_$(corner).lib)
@@ -61,7 +64,7 @@ layout_stage = $(call stamped,echo "layout $(1) $(basename $(@F))" && \
 # $(call stage_rules,LEVEL,STAGE,SCRIPT,INPUTS): a stamp of the inputs and
 # the stage's database
 define stage_rules
-$(2).stamp: $(4) flow/$(1)/$(3).tcl $$($(call upper,$(1))_FLOW) FORCE
+$(2).stamp: $(4) flow/$(1)/$(3).tcl $$($(call upper,$(1))_FLOW) $$($(call upper,$(1))_STAGE_VIEWS) FORCE
 	$$(call content_stamp,$$(LAYOUT_SETTINGS))
 
 $(2).odb: $(2).stamp
@@ -142,7 +145,7 @@ $(TOP_VIEWS)/lsw_top.lef: $(TOP_VIEWS)/lsw_top_slow.lib
 
 .SECONDARY: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(corner).stamp)
 
-$(TOP_VIEWS)/%.stamp: $(TOP_FINAL)/lsw_top.odb $(TOP_SDC) flow/top/abstract.tcl $(TOP_FLOW) FORCE
+$(TOP_VIEWS)/%.stamp: $(TOP_FINAL)/lsw_top.odb $(TOP_SDC) flow/top/abstract.tcl $(TOP_FLOW) $(TOP_STAGE_VIEWS) FORCE
 	$(call content_stamp,$(LAYOUT_SETTINGS))
 
 $(TOP_VIEWS)/lsw_top_%.lib: $(TOP_VIEWS)/%.stamp
