@@ -36,6 +36,55 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
+# Register file ties
+# -----------------------------------------------------------------------------
+
+# The write masks and the unused data bits of the register files are
+# constant. Placement would give each of those 248 pins a tie cell of its
+# own, so each register file gets one held tie cell for each value.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set tie_output ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie_output $iterm
+    }
+  }
+  if {$tie_output eq ""} {
+    continue
+  }
+
+  set by_macro [dict create]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend by_macro [[$iterm getInst] getName] $iterm
+    }
+  }
+
+  set tie        [$tie_output getInst]
+  set tie_master [$tie getMaster]
+  dict for {macro_name iterms} $by_macro {
+    set name      [string map {. _} $macro_name]_[string tolower [$tie_master getName]]
+    set macro_tie [odb::dbInst_create $block $tie_master $name]
+    set macro_net [odb::dbNet_create $block ${name}_net]
+    [$macro_tie findITerm [[$tie_output getMTerm] getName]] connect $macro_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
+    $macro_tie setDoNotTouch 1
+    $macro_net setDoNotTouch 1
+    puts [format "register file tie %-50s %3d pins" $name [llength $iterms]]
+  }
+
+  # A tie left without loads goes
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
 
