@@ -6,18 +6,18 @@ lsw_bank,bench_open_to_request_cycles,10
 lsw_bank,bench_steady_end_ns,3415
 lsw_bank,bench_steady_start_ns,1415
 lsw_bank,bench_texels_per_cycle,4
-lsw_bank,cell_area_um2,3765.66
+lsw_bank,cell_area_um2,3735.03
 lsw_bank,core_area_um2,8515.65
 lsw_bank,die_area_um2,8947.92
 lsw_bank,excepted_endpoints,0
 lsw_bank,exceptions,1
-lsw_bank,hold_slack_ns,0.020122
+lsw_bank,hold_slack_ns,0.019174
 lsw_bank,period_ns,1
-lsw_bank,power_mw,21.3009
-lsw_bank,setup_slack_ns,0.061319
+lsw_bank,power_mw,21.2039
+lsw_bank,setup_slack_ns,0.062459
 lsw_bank,synth_cells,18823
 lsw_bank,timed_endpoints,21438
-lsw_bank,wire_length_um,136475
+lsw_bank,wire_length_um,133980
 lsw_bank_eco,bench_hotbank_line_reads_per_cycle,0.5
 lsw_bank_eco,bench_hotbank_open_to_request_cycles,10
 lsw_bank_eco,bench_line_reads_per_cycle,1
@@ -44,19 +44,19 @@ lsw_top,bench_open_to_request_cycles,10
 lsw_top,bench_steady_end_ns,3415
 lsw_top,bench_steady_start_ns,1415
 lsw_top,bench_texels_per_cycle,4
-lsw_top,cell_area_um2,5930.05
+lsw_top,cell_area_um2,5911.68
 lsw_top,core_area_um2,59718.2
 lsw_top,die_area_um2,60800.6
 lsw_top,excepted_endpoints,1996
 lsw_top,exceptions,14
-lsw_top,hold_slack_ns,0.012032
+lsw_top,hold_slack_ns,0.012108
 lsw_top,max_delays_ns,1
 lsw_top,period_ns,1
-lsw_top,power_mw,145.582
-lsw_top,setup_slack_ns,0.058553
+lsw_top,power_mw,145.39
+lsw_top,setup_slack_ns,0.04844
 lsw_top,synth_cells,25106
 lsw_top,timed_endpoints,58877
-lsw_top,wire_length_um,790541
+lsw_top,wire_length_um,786470
 lsw_top_eco,bench_hotbank_line_reads_per_cycle,0.5
 lsw_top_eco,bench_hotbank_open_to_request_cycles,10
 lsw_top_eco,bench_line_reads_per_cycle,1
