@@ -81,6 +81,12 @@ placement leaves room for the hold buffers of about 200 inputs a macro.
 Each row piece gets at least one TAPCELL, and the taps of a row piece
 stand at most 25 apart, however short the piece is.
 
+The write masks (64 pins a file) and the unused data bits (15 on each
+set way, 26 on the node store) are constant. Each register file gets one
+TIEHI and one TIELO cell for them, marked dont-touch at the floorplan,
+because placement's repair otherwise gives each of the 248 pins a tie
+cell of its own (10.8 um2, 0.13 points of utilisation).
+
 2.3 Pins
 --------
 
@@ -559,8 +565,8 @@ have only an inverted output, every chain inverts between its cells.
 Each chain starts at a buffer beside its scan input and ends at an AND
 gate with ``scan_en`` beside its scan output, followed by the port's own
 buffer where it has one, so that the output stays low outside shift.
-The chain lengths of release 1.5 are given below, as ``make
-scan-final`` traced them in its record run (``record_1_5``).
+The chain lengths of release 1.6 are given below, as ``make
+scan-final`` traced them in its record run (``record_1_6``).
 
 ======= ====== ======================= ============= ===============
 Level   Chains Ports                   Longest chain Load at 100 MHz

@@ -28,8 +28,8 @@ into ``rtl/`` and ``constraints/``.
 Figures that come from the repository's own files are those of the
 commit that the README names for the release. Each figure measured on
 the layouts or the netlists names the run that gave it. The record run
-of release 1.5 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
-clone of commit ccf43b8 (run ``record_1_5``). Older figures that no
+of release 1.6 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit 1d75a6b (run ``record_1_6``). Older figures that no
 later run has replaced name the run of release 1.1, ``make signoff`` at
 commit d59c32b.
 
@@ -86,16 +86,16 @@ took 78 s with the same results.
 
 The top was also timed in func at the slow corner from the bank's
 hand-off Liberty view in place of its netlist. The table below compares
-that with the top's sign-off in the record run of release 1.5
-(``record_1_5``); ``make handoff`` ran in that run's build and wrote 26
-views in 44 s. Both figures rest on the register
+that with the top's sign-off in the record run of release 1.6
+(``record_1_6``); ``make handoff`` ran in that run's build and wrote 26
+views in 56 s. Both figures rest on the register
 files' typical views and are estimates.
 
 ============================== ============ =============================================
 Timing                         Setup slack  Worst path
 ============================== ============ =============================================
-Top with the bank's Liberty    +54.3 ps     l1_req_gnt to u_l1_port.rr_above_q[3]
-Sign-off of the top            +58.6 ps     record run
+Top with the bank's Liberty    +41.8 ps     l1_req_gnt to u_l1_port.stage_used_q[0]
+Sign-off of the top            +48.4 ps     record run
 ============================== ============ =============================================
 
 The difference comes from the hand-off constraints, which hold one port
@@ -272,7 +272,7 @@ the straps of every layer and the reasons for them.
 
 The drop budget is 3% of the supply at 1.25 times peak power, of which
 each bank takes 0.6% and the top 1.8%. The table below gives the static
-drop at peak from the record run of release 1.5 (``record_1_5``), with
+drop at peak from the record run of release 1.6 (``record_1_6``), with
 ideal supplies at the bumps for the top and at the M6 supply pins for
 the bank.
 
@@ -280,16 +280,16 @@ the bank.
 Level    Net     Drop   Limit  Result
 ======== ======= ====== ====== ======
 lsw_bank VDD     0.23%  0.6%   pass
-lsw_bank VSS     0.23%  0.6%   pass
-lsw_top  VDD     1.55%  1.8%   pass
+lsw_bank VSS     0.24%  0.6%   pass
+lsw_top  VDD     1.51%  1.8%   pass
 lsw_top  VDD_WIN 0.79%  1.8%   pass
-lsw_top  VSS     1.67%  1.8%   pass
+lsw_top  VSS     1.51%  1.8%   pass
 ======== ======= ====== ====== ======
 
 Peak draw is the workload run's steady window of full-rate sorting, in
-which the top drew 145.58 mW in func at the typical corner, with each
-bank counted at the 21.30 mW of its own run (release 1.4: 146.03 and
-21.30 mW, release 1.3: 142.81 and
+which the top drew 145.39 mW in func at the typical corner, with each
+bank counted at the 21.20 mW of its own run (release 1.5: 145.58 and
+21.30 mW, release 1.4: 146.03 and 21.30 mW, release 1.3: 142.81 and
 21.20 mW, release 1.2: 152.75 and 22.28 mW, release 1.1: 196.6 and
 33.1 mW). Release 1.2 put a clock gate
 behind each register file port, which pulses the port's clock only in a
@@ -521,7 +521,7 @@ low outside shift.
 
 The table below gives the chains of both levels as ``make scan-final``
 traced and shifted them in the release's databases in the record run of
-release 1.5 (``record_1_5``), with 24 of 24 chains passing.
+release 1.6 (``record_1_6``), with 24 of 24 chains passing.
 
 ============== ====== ======== ========== =======
 Ports          Chains Clock    Flip-flops Inverts
@@ -571,22 +571,22 @@ shift     scan_en = 1, scan_mode = 1, win_pgood = 1       clk and ring_clk 10 ns
 
 The table below gives the worst slack of the routed block in every mode,
 from the top's sign-off and from flat timing across both levels, both
-in the record run of release 1.5 (``record_1_5``, commit ccf43b8).
+in the record run of release 1.6 (``record_1_6``, commit 1d75a6b).
 
 =============================== ============ ===========================
 Figure                          Slack        Run
 =============================== ============ ===========================
-Top setup, SS                   +58.6 ps     Top sign-off
-Top hold, FF                    +12.0 ps     Top sign-off
-Flat setup, SS                  +51.9 ps     ``make flat-timing
+Top setup, SS                   +48.4 ps     Top sign-off
+Top hold, FF                    +12.1 ps     Top sign-off
+Flat setup, SS                  +35.6 ps     ``make flat-timing
                                              FLAT_STAGE=final``
-Flat hold, FF                   +12.0 ps     ``make flat-timing
+Flat hold, FF                   +12.1 ps     ``make flat-timing
                                              FLAT_STAGE=final``
 =============================== ============ ===========================
 
 The grant's registers stand in the guide by the east pins since release
-1.4, and the grant's paths from ``l1_req_gnt`` keep +12.6 ps under
-coupled timing.
+1.4, and the grant's paths from ``l1_req_gnt`` keep +0.0 ps under
+coupled timing, the block's thinnest margin.
 
 Sign-off's timing has no crosstalk term, so the project's crosstalk
 stage judges it (floorplan document, section 6). It times each level's
@@ -601,20 +601,20 @@ line broadcast and other nets over the banks, bank ports, clocks and the
 ring), held by its driver against all its aggressors at their fastest
 edges, under the receiving cells' DC noise margin of 0.307 of the supply
 at SS and 0.290 at FF. The table below gives the coupled figures of the
-record run of release 1.5.
+record run of release 1.6.
 
 ========= ======= ======= ================ ================ ==============
 Level     Mode    Corner  Setup            Hold             Worst glitch
 ========= ======= ======= ================ ================ ==============
-lsw_bank  func    SS      +54.9 / +37.9 ps +52.8 / +37.2 ps 0.295 of 0.63 V
-lsw_bank  func    FF      +218.9 / +211.1  +20.3 / +14.5 ps 0.256 of 0.77 V
-lsw_top   func    SS      +56.1 / +12.6 ps +26.5 / +19.8 ps 0.292 of 0.63 V
-lsw_top   func    FF      +155.7 / +132.8  +12.6 / +8.5 ps  0.259 of 0.77 V
+lsw_bank  func    SS      +57.3 / +34.2 ps +51.6 / +37.4 ps 0.248 of 0.63 V
+lsw_bank  func    FF      +217.5 / +208.7  +20.0 / +17.2 ps 0.215 of 0.77 V
+lsw_top   func    SS      +40.5 / +0.0 ps  +31.6 / +25.3 ps 0.270 of 0.63 V
+lsw_top   func    FF      +156.6 / +131.7  +12.3 / +8.7 ps  0.258 of 0.77 V
 ========= ======= ======= ================ ================ ==============
 
 Slack is given without and with coupling, on the flow's extraction,
-which reads about a picosecond from sign-off's. The other modes read as
-func or better.
+which read the top's worst setup 7.9 ps below sign-off's in this run.
+The other modes read as func or better.
 
 Left unjudged are coupling between the levels (the top's M7 wires over a
 bank against the bank's own M6 wires), coupling in the clock network's

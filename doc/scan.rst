@@ -21,9 +21,9 @@ an AND gate with ``scan_en``, inside the bank for the bank chains and in
 the top for the top's own, so every ``scan_out`` of the block is 0
 outside shift.
 
-The table below gives the chains of release 1.5. The lengths are those
+The table below gives the chains of release 1.6. The lengths are those
 that ``make scan-final`` traced in the final databases of both levels in
-its record run (``record_1_5``).
+its record run (``record_1_6``).
 
 =========== ============ ====== ======== ========== =======
 Level       Ports        Chains Clock    Flip-flops Inverts
@@ -94,8 +94,8 @@ scan-selftest       Both self-tests of section 2.4
 -----------
 
 ``make scan-final``, which ``make signoff`` runs on the final databases
-of both levels, passed in the record run of release 1.5
-(``record_1_5``), 4 of 4 chains on the bank alone and 24 of 24 on the
+of both levels, passed in the record run of release 1.6
+(``record_1_6``), 4 of 4 chains on the bank alone and 24 of 24 on the
 top. These databases hold
 the clock trees, the repair buffers and the routes, so the routed top
 is simulated. The table below gives the top's run, which lists every

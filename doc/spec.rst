@@ -570,3 +570,5 @@ review, section 6):
 - The judgement of a ``win_pgood`` fall (section 2.7), after
   ``test=railloss`` found falls at the opening and the closing of the
   clamps judged by the wrong clamp state.
+
+Release 1.6 leaves ``rtl/`` as it is.

@@ -170,3 +170,10 @@ handoff_1_5,18943a4,both,handoff,,,,,,,make handoff in the build of record_1_5: 
 ci_dcaff6f,dcaff6f,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 501 s
 release_1_5,18943a4,both,signoff,+58.6,0,+12.0,0,0,5930,make signoff --release on a clean clone in 57 min: SIGNOFF PASS lsw_bank 28 checks and lsw_top 29 checks; every project script passes but the bank floorplan check (utilisation 50.1%); final DEFs equal record_1_5 byte for byte (release_1_5)
 drc_draws_1_5,18943a4,top,drc,,,,,0,,sign-off DRC draws seeds 51 to 54 on the build of record_1_5: clean; with the record run draw 242 of 651 top windows (release_1_5)
+ci_b848f92,b848f92,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 471 s
+bank_place_keep_resize,b848f92,bank,4_place,,,,,,3512,uncommitted trials of global placement without its timing-driven repair passes (-keep_resize_below_overflow 0.2 and 0) at 4 threads: cell area 3512 and 3513 um2 against 3513 in record_1_5; the repair after placement adds the buffers back (release_1_6)
+bank_place_ties,1d75a6b,bank,4_place,+53.4,0,,,,3501,one held TIEHI and TIELO a register file in place of one tie a pin (248): 46 ties; utilisation 49.9% (3501+749 of 8516 um2) and floorplan check PASS (release_1_6)
+trial_1d75a6b,1d75a6b,both,signoff_slack,+48.4,0,+12.1,,,,layouts of both levels at 8 threads in a worktree build (final DEFs equal record_1_6): sign-off --only slack electrical pass at both levels (bank +62.5/+19.2 ps); crosstalk stage top coupled +0.0/+8.7 ps on l1_req_gnt to holdoff_q (release_1_6)
+record_1_6,1d75a6b,both,signoff,+48.4,0,+12.1,0,0,5912,make signoff --record on a clean clone in 48 min: SIGNOFF PASS at both levels and every project script passes (bank utilisation 49.9%); top 145.39 mW VDD 1.51% VDD_WIN 0.79% VSS 1.51%; bank 21.20 mW +62.5/+19.2 ps; flat +35.6/+12.1 ps; coupled top +0.0/+8.7 ps (release_1_6)
+pins_1_3_1_6,a8619e4,both,frozen,,,,,,,make pins-1-3 in the build of record_1_6 against release 1.3 built from fe91ea4: ports pins pin_order outline 0 changes at both levels
+handoff_1_6,a8619e4,both,handoff,,,,,,,make handoff in the build of record_1_6: 26 views in 56 s; top from the bank's slow view +41.8 ps against +48.4 at sign-off

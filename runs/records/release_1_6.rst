@@ -1,0 +1,130 @@
+=====================================================================
+Release 1.6: bank utilisation
+=====================================================================
+
+1 Miss
+======
+
+The bank's placed utilisation was 50.1% in release 1.4 and release 1.5,
+against the floorplan's 48% with a margin of 2 points, and stood in
+``signoff/pending``. The floorplan check of record run ``record_1_5``
+gave:
+
+::
+
+    FAIL  utilisation    50.1 % (3513+749 of 8516 um2)    48.0 +- 2.0 %
+
+The outline is frozen since release 1.1, so the miss had to come out
+of the placed cell area. The cells of the placed bank were sorted by
+where they came from, on the database of ``record_1_5``:
+
+============================== ======= ==========
+Cells                          Count   Area (um2)
+============================== ======= ==========
+Logic of the scan netlist      14,750  3,062
+Buffers and inverters          5,134   268
+Port buffers                   1,292   114
+Spare groups                   300     33
+Taps                           1,277   37
+============================== ======= ==========
+
+Two causes were examined. The timing-driven global placement added
+70 um2 of buffers on a placement still far from spread, but with
+those passes kept out (``-keep_resize_below_overflow``) the repair
+after placement added the same cells back: the cell area came out at
+3,512 and 3,513 um2 in two trials, so the buffers serve the slew,
+load and fanout limits (250 of them carry the scan enable). The tie
+cells were the other cause. The register files' write masks (192 pins)
+and unused data bits (56 pins) are constant, synthesis drives them from
+one TIEHI and one TIELO, and placement's repair split those into one tie
+cell for every pin, 248 cells and 10.8 um2.
+
+2 Fix
+=====
+
+The bank's floorplan gives each register file one TIEHI and one TIELO
+for its constant pins, marked dont-touch, and removes the netlist's tie
+cell when no other load is left (commit 1d75a6b). The placed bank holds
+46 tie cells in place of 288, 40 of them in the spare groups, and its
+cell area at placement falls from 3,513 to 3,501 um2:
+
+::
+
+    PASS  utilisation    49.9 % (3501+749 of 8516 um2)    48.0 +- 2.0 %
+
+The margin to the limit is 0.09 points, about 8 um2 of cells. A tie
+cell drives no timing arc, and the kit's Liberty gives its output no
+load limit, so sign-off's electrical check has no limit to hold the tie
+nets to.
+
+The new bank views showed a fault of the build. Only the top's
+floorplan stage listed the bank's views among its inputs, and with the
+bank's outline and pins unchanged its database came out equal, so the
+later top stages were kept although placement, tree, routing and repair
+read the bank's timing. Every top stage now depends on the bank's views
+(commit 662049d). A clean build was never affected.
+
+3 Layout and sign-off
+=====================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+1d75a6b (run ``record_1_6``, 48 minutes) built both levels from RTL to
+GDS and gave SIGNOFF PASS at both levels, with every project script
+passing:
+
+::
+
+    SIGNOFF PASS lsw_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lsw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    lsw_bank floorplan: PASS (31 items)
+    XTALK PASS: lsw_top has no negative coupled slack
+    PASS  ir_sum                   1.747 %                                          at most 2.4 %
+    signoff: every step passed
+
+The top's netlist and layout scripts are those of release 1.5. It was laid out
+again because the bank's views changed, and its figures moved as a new
+placement does. The table below compares the two record runs.
+
+=========================== ================ ================
+Figure                      record_1_5       record_1_6
+=========================== ================ ================
+Bank utilisation, placed    50.1%            49.9%
+Bank tie cells              288              46
+Bank cell area, sign-off    3,766 um2        3,735 um2
+Bank setup and hold         +61.3/+20.1 ps   +62.5/+19.2 ps
+Bank coupled setup and hold +37.9/+14.5 ps   +34.2/+17.2 ps
+Top setup and hold          +58.6/+12.0 ps   +48.4/+12.1 ps
+Top coupled setup and hold  +12.6/+8.5 ps    +0.0/+8.7 ps
+Worst glitch, top and bank  0.292, 0.295     0.270, 0.248
+Top and bank power          145.58, 21.30 mW 145.39, 21.20 mW
+Bank drop                   0.23%            0.24%
+Top drop VDD, VDD_WIN, VSS  1.55, 0.79, 1.67 1.51, 0.79, 1.51%
+Sum of the levels' drops    1.90%            1.75%
+Flat setup and hold         +51.9/+12.0 ps   +35.6/+12.1 ps
+SLVT share, bank and top    0.7%, 13.0%      0.6%, 12.9%
+Top cells                   42,121           41,065
+=========================== ================ ================
+
+The top's coupled setup slack is +0.0 ps at SS in func, on the path
+from ``l1_req_gnt`` to ``u_l1_port.holdoff_q[1]``. The same timing
+without coupling reads +40.5 ps at worst, and sign-off, which reads no
+coupling, +48.4 ps on a path from the same pin. The path's capture
+register is clocked 48 ps ahead of the mean arrival from which the
+grant's 650 ps count, and its last net, from an AO331x1 to the
+register's D pin, moves by 23.9 ps under coupling. The flow's repair on
+coupled timing stopped at -0.8 ps on its own extraction. No limit is
+missed, but this is now the top's thinnest margin, in place of its hold
+slack.
+
+The top's worst VSS drop fell to 1.51%, under the 1.6% that release
+1.4 set itself. The scan chain lengths are those of release 1.5
+(bank 1,274 in each chain, top 1,004 in chains 16 to 21, 1,002 in chain
+22 and 55 in chain 23), and all 24 chains pass.
+
+4 Open and unchecked
+====================
+
+- The metal-only ECO stage was not run on the new layouts. Its cases
+  were qualified on release 1.4's layouts at 4a51a19.
+- DRC draws beyond sign-off's own were not made on the new layouts.
+- The top's coupled setup margin is +0.0 ps (section 3).
