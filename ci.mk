@@ -7,6 +7,7 @@ CI_THREADS      ?= 4
 CI_EQUIV_WALL_S ?= 900
 
 CI_BANK_PLACED  := build/bank/layout/3_global_place
+CI_BANK_LEGAL   := build/bank/layout/4_place
 CI_BANK_NETLIST := $(CI_DIR)/placed/lsw_bank.v
 
 # The top's function checks, mutants included, take most of the time, so
@@ -104,9 +105,13 @@ ci-equiv-placed: $(CI_BANK_NETLIST) $(BANK_SYNTH_NETLIST)
 # ============================================================================
 
 .PHONY: ci-floorplan ci-checks-selftest
-ci-floorplan: $(CI_BANK_PLACED).odb
+# The floorplan is judged on the legalized placement, as in make signoff.
+# Global placement leaves each register file's two tie cells on the pin
+# edge that all their loads lie on, inside the halo, and detailed
+# placement moves them out.
+ci-floorplan: $(CI_BANK_LEGAL).odb
 	@$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_LEVELS=bank \
-	  BANK_CHECK_DEF=$(CI_BANK_PLACED).def BANK_VT_DEF=$(CI_BANK_PLACED).def CHECK_DIR=$(CI_DIR)/checks
+	  BANK_CHECK_DEF=$(CI_BANK_LEGAL).def BANK_VT_DEF=$(CI_BANK_LEGAL).def CHECK_DIR=$(CI_DIR)/checks
 
 ci-checks-selftest:
 	@$(MAKE) --no-print-directory checks-selftest
