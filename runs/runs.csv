@@ -177,3 +177,8 @@ trial_1d75a6b,1d75a6b,both,signoff_slack,+48.4,0,+12.1,,,,layouts of both levels
 record_1_6,1d75a6b,both,signoff,+48.4,0,+12.1,0,0,5912,make signoff --record on a clean clone in 48 min: SIGNOFF PASS at both levels and every project script passes (bank utilisation 49.9%); top 145.39 mW VDD 1.51% VDD_WIN 0.79% VSS 1.51%; bank 21.20 mW +62.5/+19.2 ps; flat +35.6/+12.1 ps; coupled top +0.0/+8.7 ps (release_1_6)
 pins_1_3_1_6,a8619e4,both,frozen,,,,,,,make pins-1-3 in the build of record_1_6 against release 1.3 built from fe91ea4: ports pins pin_order outline 0 changes at both levels
 handoff_1_6,a8619e4,both,handoff,,,,,,,make handoff in the build of record_1_6: 26 views in 56 s; top from the bank's slow view +41.8 ps against +48.4 at sign-off
+release_1_6,a8619e4,both,signoff,+48.4,0,+12.1,0,0,5912,make signoff --release on a clean clone in 61 min: SIGNOFF PASS lsw_bank 28 checks and lsw_top 29 checks; every project script passes (bank utilisation 49.9%); final DEFs equal record_1_6 byte for byte (release_1_6)
+drc_draws_1_6_bank,a8619e4,bank,drc,,,,,0,,sign-off DRC draws seeds 61 to 64 on the bank of record_1_6: clean; with the record run draw 77 of 98 bank windows (release_1_6)
+ci_a0f64d4,a0f64d4,both,ci,,,,,,,CI on a clean clone with an empty HOME: 11 of 12 steps passed in 786 s; ci-floorplan failed halo items of all three register files on the bank's global placement (their tie cells on the pin edges; detailed placement moves them out); the check now judges the legalized placement (release_1_6)
+drc_draws_1_6_top,a8619e4,top,drc,,,,,0,,sign-off DRC draws seeds 61 to 64 on the top of record_1_6: clean; with the record run draw 253 of 651 top windows (release_1_6)
+ci_0a1b509,0a1b509,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 760 s (floorplan check on the bank's legalized placement) (release_1_6)

@@ -57,6 +57,21 @@ cell drives no timing arc, and the kit's Liberty gives its output no
 load limit, so sign-off's electrical check has no limit to hold the tie
 nets to.
 
+CI's floorplan check judged the bank's global placement, where each
+register file's two tie cells stand on the pin edge that all their
+loads lie on, inside the halo. The first CI run of the change failed on
+that, at commit a0f64d4:
+
+::
+
+    FAIL  halo/u_extract.u_node.u_macro     0 rows, 2 cells within    none within 1.08 x 0.54 um
+
+Detailed placement moves them out of the halos, as the floorplan check
+of ``make signoff`` showed on the same layout, so CI now runs the bank
+on to its legalized placement and judges that, which ``make signoff``
+judges too. The gate and the equivalence of the placed netlist still
+take the global placement.
+
 The new bank views showed a fault of the build. Only the top's
 floorplan stage listed the bank's views among its inputs, and with the
 bank's outline and pins unchanged its database came out equal, so the
@@ -121,10 +136,51 @@ The top's worst VSS drop fell to 1.51%, under the 1.6% that release
 (bank 1,274 in each chain, top 1,004 in chains 16 to 21, 1,002 in chain
 22 and 55 in chain 23), and all 24 chains pass.
 
+In the record run's build, ``make pins-1-3`` found 0 changes of ports,
+pins, pin order and outline at both levels against release 1.3 built
+from fe91ea4, and ``make handoff`` wrote 26 views in 56 s, with the top
+timed from the bank's slow view at +41.8 ps against sign-off's +48.4 ps.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
+a8619e4, which holds the record's figures, took 61 minutes (run
+``release_1_6``). Both levels gave SIGNOFF PASS with the record check
+(28 checks at the bank, 29 at the top), every project script passed,
+and the final DEFs equal those of ``record_1_6`` byte for byte.
+
+Four more DRC draws of the new bank (``signoff run
+signoff/lsw_bank.toml --only drc --seed N``, seeds 61 to 64, on the
+record run's build) were clean. With sign-off's own draw they reach 77
+of the bank's 98 windows (``runs/drc_coverage.py``):
+
+::
+
+    draw             windows   new  union   share
+    record                36    36     36   36.7%
+    s61                   36    18     54   55.1%
+    s62                   36    13     67   68.4%
+    s63                   36     3     70   71.4%
+    s64                   36     7     77   78.6%
+
+Four draws of the new top (seeds 61 to 64) were clean too, and reach
+253 of its 651 windows with sign-off's own draw:
+
+::
+
+    draw             windows   new  union   share
+    record               131   131    131   20.1%
+    s61                  131    57    188   28.9%
+    s62                  131    27    215   33.0%
+    s63                  131    21    236   36.3%
+    s64                  131    17    253   38.9%
+
+CI on a clean clone of 0a1b509 with an empty HOME passed 12 of 12 steps
+in 760 s.
+
 4 Open and unchecked
 ====================
 
 - The metal-only ECO stage was not run on the new layouts. Its cases
   were qualified on release 1.4's layouts at 4a51a19.
-- DRC draws beyond sign-off's own were not made on the new layouts.
+- DRC draws reach 77 of the bank's 98 windows and 253 of the top's
+  651. Windows that no draw reached are not known to be clean.
 - The top's coupled setup margin is +0.0 ps (section 3).
