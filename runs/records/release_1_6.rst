@@ -176,11 +176,42 @@ Four draws of the new top (seeds 61 to 64) were clean too, and reach
 CI on a clean clone of 0a1b509 with an empty HOME passed 12 of 12 steps
 in 760 s.
 
+The metal-only ECO stage ran on the new bank with the bank's mask case
+(``make metal-eco-bank METAL_ECO_CASE=tests/cases/bench_walk_mask_lost.patch``,
+in the build of ``record_1_6`` at commit bfaaca8). It proved one reused
+net and the mapped patch over its 5 changed pins, took 5 spares, and
+routed the touched nets. ``signoff run signoff/lsw_bank_metal_eco.toml
+-j 8`` then passed every check of the changed layout:
+
+::
+
+    PASS  frozen       5 of 5 items passed     (base_layers, ports, pins, pin_order, outline: 0 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        36 of 36 items passed   (setup_slack_ns=0.061697 hold_slack_ns=0.019174)
+    SIGNOFF FAIL lsw_bank_metal_eco (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, record
+
+The case's patch is a bench fault case, a change that breaks the mask
+walk, so the bench must fail on its netlist, and every check that runs
+the bench (bench, gatesim, coverage, mutants, power through the
+workload's activity, ir through that power, and the record) fails with
+it. ``make metal-eco-sim-bank`` with the same case failed with the
+case's expected message:
+
+::
+
+    METAL ECO SIM PASS: +test=workload: ERROR at 11618.000 ns: final drain: 128 quads still held and 0 offers waiting after 6000 cycles
+
+The top's two cases were not run on the new top.
+
 4 Open and unchecked
 ====================
 
-- The metal-only ECO stage was not run on the new layouts. Its cases
-  were qualified on release 1.4's layouts at 4a51a19.
+- The metal-only ECO's top cases were not run on the new top. On
+  release 1.4's top (commit 4a51a19) one failed sign-off's slew limit
+  and the other its setup.
 - DRC draws reach 77 of the bank's 98 windows and 253 of the top's
   651. Windows that no draw reached are not known to be clean.
 - The top's coupled setup margin is +0.0 ps (section 3).
