@@ -204,14 +204,32 @@ case's expected message:
 
     METAL ECO SIM PASS: +test=workload: ERROR at 11618.000 ns: final drain: 128 quads still held and 0 offers waiting after 6000 cycles
 
-The top's two cases were not run on the new top.
+The top's stale-request case (``bench_stale_request.patch``) then ran
+on the new top in the same build. It proved 8 reused nets and the
+mapped patch over its 2 changed pins, and took 10 spares. Sign-off's
+checks of the changed layout, run as one ``--only`` run, passed but
+for the slew limit, which two pins of the patch's spare group c09r05
+miss by 1.7 ps:
+
+::
+
+    PASS  frozen, equiv, parasitics, slack, corners, lvs, routing, clocks, exceptions, constrained, sdc, drc
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/SS: 2 pins over; worst spare_c09r05_ao21_0/A1 0.3217 ns (at most 0.32), spare_c09r05_dff_0/D 0.3217 ns (at most 0.32)
+    figures: setup_slack_ns=0.022687 hold_slack_ns=0.012121
+
+On release 1.4's top the same case missed the same limit on another
+net (0.3432 ns). ``make metal-eco-sim-top`` with the case failed with
+its expected message (``after the rail loss: line 18dc382ee requested
+2 times for 1 entries``). The top's in_ready case was not run.
 
 4 Open and unchecked
 ====================
 
-- The metal-only ECO's top cases were not run on the new top. On
-  release 1.4's top (commit 4a51a19) one failed sign-off's slew limit
-  and the other its setup.
+- The metal-only ECO's stale-request case misses sign-off's slew limit
+  on the new top by 1.7 ps at two pins of its spare group, as it missed
+  it on release 1.4's top by 23 ps. The in_ready case, which missed
+  setup on release 1.4's top, was not run on the new one.
 - DRC draws reach 77 of the bank's 98 windows and 253 of the top's
   651. Windows that no draw reached are not known to be clean.
 - The top's coupled setup margin is +0.0 ps (section 3).
