@@ -184,3 +184,4 @@ drc_draws_1_6_top,a8619e4,top,drc,,,,,0,,sign-off DRC draws seeds 61 to 64 on th
 ci_0a1b509,0a1b509,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 760 s (floorplan check on the bank's legalized placement) (release_1_6)
 metal_eco_bank_1_6,bfaaca8,bank,metal_eco,+61.7,0,+19.2,,0,3735,make metal-eco-bank with bench_walk_mask_lost.patch on the bank of record_1_6: 5 spares; frozen equiv routing lvs drc slack electrical pass; bench and the checks that run it fail as the fault case must; metal-eco-sim-bank fails with the expected message (release_1_6)
 metal_eco_top_1_6,2a37856,top,metal_eco,+22.7,0,+12.1,,0,,make metal-eco-top with bench_stale_request.patch on the top of record_1_6: 8 reuses proved and 10 spares; sign-off frozen equiv routing lvs drc slack and the timing group pass; electrical fails slew 0.3217 ns against 0.32 at spare_c09r05_ao21_0/A1 and spare_c09r05_dff_0/D; metal-eco-sim-top fails with the expected message (release_1_6)
+ci_f703d7d,f703d7d,both,ci,,,,,,,CI on a clean clone with an empty HOME: 12 of 12 steps passed in 427 s
